@@ -13,7 +13,7 @@ BACKEND_FINAL_ODB  := $(FLOW_RESULTS)/6_final.odb
 BACKEND_FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
 HANDOFF            := build/handoff
 
-BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl
+BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl
 BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_repair.tcl
 BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route
 BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing
@@ -36,6 +36,7 @@ $(BACKEND_CTS_ODB): $(PLACED_ODB) $(BACKEND_CTS_HOOKS) $(FLOW_OUT)/dce_flow.sdc
 $(BACKEND_GRT_ODB): $(BACKEND_CTS_ODB) $(BACKEND_GRT_HOOKS)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 # ------------------------------------------------------------ detailed route and fill cells

@@ -83,10 +83,10 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
 # ------------------------------------------------------------ global route
 # Layer capacity and the trunk rule are set just before routing, so the
 # placer never sees them. The stock repair at this stage is skipped for
-# flow/route_repair.tcl, which repairs slew, load, setup and hold on the
-# global routes and checks antennas again on the nets it changed.
+# flow/route_repair.tcl, run by flow/backend.mk in a session of its own,
+# which repairs slew, load, setup and hold on the global routes and checks
+# antennas again on the nets it changed.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_HOOKS)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_HOOKS)/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -2,14 +2,16 @@
 # route_layers.tcl : global-route layers, capacity and the trunk rule
 # ============================================================================
 
-# The SRAM rows leave only the 40 um column gaps and TopMetal1 for
-# north-south wires, and the east end of channel 1, where the reorder column
-# meets the spine, is the tightest spot. At 0.65 and 0.5 on Metal2 and
-# Metal3, 1,575 gcells overflowed, and at 0.3 about 30 kept one track too
-# many, so only a small reserve is kept for pin access.
-set_routing_layers -signal Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2           0.20
-set_global_routing_layer_adjustment Metal3           0.20
+# Clock nets route on Metal4 to TopMetal1, so the trunks run over the SRAM
+# rows on TopMetal1 and along the channels on Metal5, and leave Metal2 and
+# Metal3 to the cells' pins. The SRAM rows leave only the 40 um column gaps
+# and TopMetal1 for north-south wires, so the reserve for pin access on
+# Metal2 and Metal3 is the largest that still routes without overflow: at
+# 0.5 and 0.4 the router overflowed, and at 0.2 with clocks on every layer
+# the detailed router stalled at 34,000 Metal2 shorts and spacings.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+set_global_routing_layer_adjustment Metal2           0.40
+set_global_routing_layer_adjustment Metal3           0.30
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # The trunks keep twice the minimum width, but the layer's own spacing. At

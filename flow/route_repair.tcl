@@ -5,7 +5,13 @@
 # Placement estimates missed the detours of the global routes, so weak
 # cells were left driving 0.2 to 0.3 pF (a mux2_1 took 1.5 ns, slew 1.8 ns).
 # Slew and load are repaired here, then setup and hold, and the changed nets
-# are routed again before their antennas are checked once more.
+# are routed again before their antennas are checked once more. Run through
+# the ORFS run target, in a session of its own: inside the global-route
+# stage, after its antenna repair, -start_incremental stopped with EST-0104.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -26,3 +32,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
