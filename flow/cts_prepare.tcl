@@ -22,3 +22,12 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 950 "[llength $::macro_clock_pins] SRAM clock pins taken off the tree"
 
+
+# ------------------------------------------------------------ clock wire estimate
+# Clock nets route on Metal4 to TopMetal1 (flow/route_layers.tcl), but the
+# platform estimates clock wires with the average of the lower layers
+# (2.5 ohm/mm). On the placement of flow-06, the tree built with that
+# estimate measured 2.36 to 3.81 ns at slow; with Metal5's resistance and
+# capacitance it measured 1.80 to 2.57 ns, with the same options
+# (runs/backend-04-clock.rst).
+set_wire_rc -clock -layer Metal5

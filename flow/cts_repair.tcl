@@ -198,6 +198,12 @@ rename set_driving_cell {}
 rename backend_set_load set_load
 rename backend_set_driving_cell set_driving_cell
 
+# ------------------------------------------------------------ leaf balance
+source [file join [file dirname [info script]] cts_balance.tcl]
+foreach clock_name {clk pclk} {
+  clock_balance::run $clock_name
+}
+
 # ------------------------------------------------------------ repair
 estimate_parasitics -placement
 repair_design_helper
