@@ -38,7 +38,7 @@ ci-early:
 # when any of them does.
 signoff: finish views
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/dce || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/dce || status=1; \
 	$(MAKE) -k check-floorplan check-scan check-four-state check-clock check-em check-trunk || status=1; \
 	exit $$status
 

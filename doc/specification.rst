@@ -823,6 +823,21 @@ own delay would spend half of the budget.
 Registers on port paths are held within 300 ps of the mean clock arrival, so
 that the port budgets of section 13.1 hold at all ports.
 
+12.3 As built
+-------------
+
+The tree is built by the flow's tree builder from the north clock pin, not
+as a hand-placed trunk: repeaters stand about 500 um apart, leaf clusters
+hold at most 8 sinks and 60 um, and each gated group has its own subtree
+below its gate. Clock nets route on Metal4 to TopMetal1, so the trunks
+cross the SRAM rows on TopMetal1 and run along the channels on Metal4 and
+Metal5, at twice minimum width above the leaf buffers. After the tree is
+built, the SRAM clock pins are joined one buffer level ahead of their
+capture flops, loads beyond the fanout limit are split behind new buffers,
+and leaf buffers at either end of the spread are moved to other taps of
+their own tree where timing shows the spread narrows. The records of the
+runs give the figures.
+
 13 Timing budgets
 ===============================================================================
 
@@ -969,3 +984,11 @@ Target                       Check
 ``make test-apb``            register map, and each reset alone at sweeping phases
 ``make model``               the protocol models of section 14
 ===========================  ====================================================
+
+15.1 RTL freeze
+---------------
+
+The RTL was frozen at commit ``2d40cf5``, the last change to ``rtl/``,
+once the first full pass through the back end had been made on it. A later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.

@@ -9,8 +9,10 @@
 # nets of the same tree (the same clock gate, or no gate), driven by a
 # clock buffer with room under the fanout limit, those whose arrival brings
 # it nearest the median first. Each try is timed, and a move stays only if
-# the spread of all the clock's registers narrows. Cells are neither added
-# nor moved, so placement stays legal. Sourced by
+# the spread of all the clock's registers narrows. Only leaves at an end of
+# the spread are tried, and an end held by more than three leaves is left
+# alone; at most 60 moves are timed (about 10 s each). Cells are neither
+# added nor moved, so placement stays legal. Sourced by
 # cts_repair.tcl once the constraints are read on the built tree; needs
 # propagated clocks and estimated parasitics.
 
@@ -23,6 +25,10 @@ namespace eval clock_balance {
   # rounds over the outliers, and taps timed for each outlier
   variable rounds 40
   variable candidates 3
+  # most leaves at one end of the spread for that end to be worked on
+  variable end_leaves 3
+  # most moves timed in all
+  variable max_tries 60
 }
 
 proc clock_balance::arrival {pin_name} {
@@ -131,6 +137,9 @@ proc clock_balance::run {clock_name} {
   variable early_margin
   variable rounds
   variable candidates
+  variable end_leaves
+  variable max_tries
+  set tries 0
   set block [ord::get_db_block]
   set registers [registers $clock_name]
   if {[llength $registers] == 0} {
@@ -187,16 +196,22 @@ proc clock_balance::run {clock_name} {
 
     # Only leaves at either end of the spread can narrow it: those within
     # 20 ps of the latest or earliest register, not yet tried in vain
-    set outliers {}
+    set late_end {}
+    set early_end {}
     foreach leaf $leaves {
       lassign $leaf inst domain earliest latest in_arrival old_net
       if {$in_arrival eq "" || [dict exists $tried [$inst getName]]} continue
       if {$latest > $late_limit && $latest >= $high - 0.02} {
-        lappend outliers [list [expr {$latest - $median}] $leaf]
+        lappend late_end [list [expr {$latest - $median}] $leaf]
       } elseif {$earliest < $early_limit && $earliest <= $low + 0.02} {
-        lappend outliers [list [expr {$median - $earliest}] $leaf]
+        lappend early_end [list [expr {$median - $earliest}] $leaf]
       }
     }
+    # Where more than a few leaves share an end, moving one of them cannot
+    # move that end, so that end is left as it is.
+    set outliers {}
+    if {[llength $late_end] <= $end_leaves} { lappend outliers {*}$late_end }
+    if {[llength $early_end] <= $end_leaves} { lappend outliers {*}$early_end }
     set outliers [lsort -real -decreasing -index 0 $outliers]
     utl::info FLW 965 [format "clock balance round %d: median %.3f ns, %d leaf buffers at the ends, outside %.3f to %.3f ns" \
       $round $median [llength $outliers] $early_limit $late_limit]
@@ -225,6 +240,7 @@ proc clock_balance::run {clock_name} {
       set pin [$inst findITerm A]
       set kept 0
       foreach candidate $ranked {
+        if {[incr tries] > $max_tries} break
         set net [lindex $candidate 1]
         $pin disconnect
         $pin connect $net
@@ -247,6 +263,10 @@ proc clock_balance::run {clock_name} {
       if {$kept} break
     }
     incr moved_total $moved
+    if {$tries > $max_tries} {
+      utl::info FLW 966 "clock balance: stopped after $max_tries timed moves"
+      break
+    }
     if {$moved == 0 && [llength $outliers] == 0} break
   }
   estimate_parasitics -placement

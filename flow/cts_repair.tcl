@@ -198,6 +198,57 @@ rename set_driving_cell {}
 rename backend_set_load set_load
 rename backend_set_driving_cell set_driving_cell
 
+# ------------------------------------------------------------ clock fanout
+# The tree builder drove 16 or 32 leaf buffers from the first buffer of 26
+# large gated groups, past the Liberty fanout limit of 8, and repair_design
+# leaves clock nets alone. Those loads are split into groups of at most 8
+# by location, each behind its own buffer, ahead of the leaf balance; the
+# repair below legalizes them. (Split after global route instead, the
+# repair stopped with EST-0104 on the new nets.)
+set block [ord::get_db_block]
+set max_fanout 8
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $max_fanout} continue
+  set placed {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend placed [list [$box xMin] [$box yMin] $iterm]
+  }
+  set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+  set groups [expr {int(ceil([llength $placed] / double($max_fanout)))}]
+  set size [expr {int(ceil([llength $placed] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 0]
+      incr y [lindex $member 1]
+    }
+    set name clock_split_[$net getId]_$group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set split_net [odb::dbNet_create $block $name]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+  }
+}
+global_connect
+utl::info FLW 957 "$splits clock split buffers inserted"
+
 # ------------------------------------------------------------ leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]
 foreach clock_name {clk pclk} {

@@ -21,55 +21,86 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-remove_fillers
-global_route -start_incremental
-
-# ------------------------------------------------------------ clock fanout
-# The tree builder drove up to 32 leaf buffers from the first buffer of a
-# large gated group, past the Liberty fanout limit of 8. Those loads are
-# split into groups of at most 8 by location, each behind its own buffer.
-set max_fanout 8
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] <= $max_fanout} continue
-  set placed {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend placed [list [$box xMin] [$box yMin] $iterm]
-  }
-  set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
-  set groups [expr {int(ceil([llength $placed] / double($max_fanout)))}]
-  set size [expr {int(ceil([llength $placed] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set pins {}
-    set x 0
-    set y 0
-    foreach member $members {
-      set iterm [lindex $member 2]
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      incr x [lindex $member 0]
-      incr y [lindex $member 1]
-    }
-    set x [expr {$x / double([llength $members]) / 1000.0}]
-    set y [expr {$y / double([llength $members]) / 1000.0}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_split_[$net getId]_$group -net_name clock_split_[$net getId]_$group
-    incr splits
-  }
+# A clean routed database is passed on unchanged, since every edit costs
+# another detailed route.
+if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+  utl::info FLW 962 "ECO: no setup or hold miss on extracted parasitics, no edit"
+  orfs_write_db $results/5_route.odb
+  orfs_write_sdc $results/5_route.sdc
+  return
 }
-utl::info FLW 960 "$splits clock split buffers inserted"
+
+remove_fillers
+
+# ------------------------------------------------------------ snapshot
+# Each cell's master and place, and each net's pins, before the edits, so
+# that only new and resized cells move and only changed nets lose their
+# wires.
+proc eco_cell_key {inst} {
+  set box [$inst getBBox]
+  return "[[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]"
+}
+proc eco_net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set ::eco_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set ::eco_cells [$inst getName] [eco_cell_key $inst]
+}
+set ::eco_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set ::eco_nets [$net getName] [eco_net_key $net]
+}
+
+global_route -start_incremental
 
 # ------------------------------------------------------------ slew, load, setup and hold
 repair_design -match_cell_footprint
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
 
+# Unchanged cells are locked while the new and resized ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $::eco_cells $name]} continue
+  if {[lindex [dict get $::eco_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# Nets whose pins changed, or whose cells moved or changed, are routed again
+set moved_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne [eco_cell_key $inst]} {
+    dict set moved_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [eco_net_key $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved_cells [[$iterm getInst] getName]]} { set changed 1; break }
+    }
+  }
+  if {!$changed} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+utl::info FLW 961 "ECO: [dict size $moved_cells] new, moved or resized cells, $rerouted nets to route again"
 global_route -end_incremental
 
 # ------------------------------------------------------------ route the changed nets

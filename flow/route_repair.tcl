@@ -18,6 +18,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 global_route -start_incremental
+
 repair_design -match_cell_footprint
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
 detailed_placement
