@@ -97,6 +97,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 
 # ------------------------------------------------------------ detailed route
 # Plain fill only: the decap cells break M1.b.
+# The router falls to about 200 markers in ten passes here, and then each
+# pass takes 4 to 8 minutes for a few dozen fewer (136 after 13 passes,
+# mostly signal wires against the supply grid's vias on Metal3 and Metal4).
+# It stops after 20 passes, and what remains is listed.
+export DETAILED_ROUTE_END_ITERATION  = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 

@@ -104,12 +104,14 @@ utl::info FLW 961 "ECO: [dict size $moved_cells] new, moved or resized cells, $r
 global_route -end_incremental
 
 # ------------------------------------------------------------ route the changed nets
+# Ten passes, since the tail passes of the first route took 4 to 8 minutes
+# each; the router also works on the markers that the first route left.
 repair_antennas -iterations 3
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $results/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter 10 -verbose 1
 if {[check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -8,3 +8,5 @@ backend-01-cts,09fa69c,clock tree,-0.800,-5.692,-0.463,,,1060237,55107
 backend-02-grt,09fa69c,global route,-0.702,-3.333,-0.064,0,,,
 ci-place,fb3f143,detailed place,-0.073,-0.268,,,,,
 backend-03-drt,09fa69c,detailed route (stopped unfinished),,,,,36615,,
+backend-05-cts,fb13369,clock tree,0.042,0.000,0.037,,,1014660,52101
+backend-05-grt,fb13369,global route,-0.081,-0.423,-0.094,0,,1036010,53553
