@@ -50,3 +50,10 @@ wire and VDD or VSS: shorts on Metal3 (101), Metal4 (45) and Metal2 (31),
 next to the grid's vias, most of them at x 1,700 to 1,900 um, y 700 to
 1,100 um, in the central column gap. That led to the 20-pass bound of
 ``DETAILED_ROUTE_END_ITERATION``.
+
+In ``bal`` the router ran 20 passes from 46,631 markers after pass 0 to 22
+(about 3.5 minutes a pass from the tenth on, alone on the machine). The
+stock antenna repair then found 139 violations and inserted 262 diodes, and
+the router ran again (7,389 markers at its pass 0, 28 at its end); two more
+rounds followed for 8 and 3 antenna violations, the second ending at 34
+markers. Each round reran pin access and all 20 passes over the markers.

@@ -17,33 +17,38 @@ BIST and host logic.
 
 ## Status
 
-The design is **not signed off**, and no full `signoff run` has been made
-yet. Specification, protocol models, RTL, testbench, constraints and the flow
-through placement are complete at full size. The first pass through the back
-end reached global routing with no overflow (backend-02-grt); its detailed
-route had not finished when this state was committed. Every open item stands
-in `signoff/pending` with its figure.
+The design is **not signed off**. The second pass of the current RTL has been routed in
+detail (34 markers left after the bounded route and its antenna rounds so far,
+runs/backend-05-pass.rst); its GDS and the first full `signoff run` on it
+are being made. Every open item stands in `signoff/pending` with its
+figure.
 
 - Function: `signoff run --only lock,design,bench,coverage,mutants` passes
   (ten bench runs, coverage 100% of lines and 98.6% of branches, mutants 29
-  of 30 and 18 of 20), run on commit `a82577a` and again after the release
-  change below. The bench measures 33 cycles a sector on the direct path and
-  a latency of 7 cycles.
-- CI (`make test`) passed in clean clones of commits `09fa69c` and
-  `fb3f143`, each in about 20 to 25 minutes: the function checks, the own tests, placement, the floorplan and
-  scan check, and `signoff run --early` (lock, sdc, constrained, exceptions).
+  of 30 and 18 of 20). The bench measures 33 cycles a sector on the direct
+  path and a latency of 7 cycles.
+- CI (`make test`) passed in a clean clone of commit `bf5982f` in about 23
+  minutes: the function checks, the own tests, placement, the floorplan and
+  scan check, and `signoff run --early` (lock, sdc, constrained,
+  exceptions).
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
-- Open after the clock tree (backend-01-cts): insertion delay 3.45 ns and
-  skew 1.18 ns at slow against 3.0 and 0.6 ns. The worst setup path there
-  (-0.80 ns, `spw_ready` into the release buffer's clock gate enable) led to
-  an RTL change in the last commit, which the routed pass predates.
-- RTL freeze has not been declared.
+- RTL freeze: the RTL was frozen at commit `2d40cf5`, the last change to
+  `rtl/`, once the first full pass had been made on it ("Troutdale-DCE
+  Specification", section 15.1). A later RTL change needs a reason from a
+  report, a review or a failing test.
+- Back end of this pass (runs/backend-04-clock.rst,
+  runs/backend-05-pass.rst): the clock tree is built with the Metal5 clock
+  wire estimate, loads over the fanout limit are split, and a timed leaf
+  balance narrows the spread; detailed routing is bounded at 20 passes.
+  The ECO stage on the routed database (`make eco`) exists but has not been
+  run, so `make finish` takes the routed database as it is.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`.
+with a record of each in `runs/`; `runs/signoff.csv` holds the figures of
+the full sign-off run.
 
 The targets come from the requirements and the locked limits in
 `signoff/dce.limits.toml`. Figures marked "estimate" rest on placement or
@@ -54,18 +59,18 @@ global-route parasitics, not on an extracted layout.
 | Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so in `constraints/` | signoff --early (CI) |
 | Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,212 logic cells at synthesis, without buffers and ties | flow-02-synth |
 | Macros | 14 at full size, 2,108,000 um2 | 14 placed, 2,108,006 um2 | flow-06-place |
-| Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 52.9% at the start of placement | flow-06-place |
+| Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 56% after the clock tree | backend-05-cts |
 | Direct throughput | 33 cycles a sector | 33.0 | bench `test=workload` |
 | Direct latency | at most 8 cycles | 7 | bench `test=workload` |
-| Setup, every mode, slow | no violation | -0.073 ns at placement after the release change (estimate), -0.70 ns at global route of the earlier RTL (estimate) | ci-place, backend-02-grt |
-| Hold, slow and fast | no violation | -0.064 ns at global route (estimate) | backend-02-grt |
-| Clock insertion delay | at most 3.0 ns | 3.45 ns (estimate) | backend-01-cts |
-| Clock skew | at most 0.6 ns | 1.18 ns (estimate) | backend-01-cts |
+| Setup, every mode, slow | no violation | -0.081 ns at global route (estimate) | backend-05-grt |
+| Hold, slow and fast | no violation | -0.094 ns at global route (estimate) | backend-05-grt |
+| Clock insertion delay | at most 3.0 ns | 2.117 ns latest register at slow after the tree (estimate, Metal5 clock wires) | backend-05-cts |
+| Clock skew | at most 0.6 ns | 0.550 ns over clk registers at slow after the tree (estimate); macros and other corners not yet measured | backend-05-cts |
+| Detailed route | no marker | 34 markers after the third of four routing rounds (20 passes, then antenna rounds) | backend-05-pass |
 | Static IR drop at 1.25 x peak | at most 2% per rail | not yet measured | |
 | EM at 1.25 x peak current | 60% of the LEF DC limit | not yet measured | |
 | Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048 | flow-06-place, check_floorplan |
 | BIST | March C- on all 14 macros | passes in RTL (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | |
-
 
 ## Using the repository
 
@@ -73,9 +78,9 @@ global-route parasitics, not on an extracted layout.
 |---|---|
 | `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the own tests (CRC, signature polynomials, BIST fault detection, APB crossing under resets, reference model), synthesis, floorplan and placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes); `make model-mutant` shows each faulty variant caught |
-| `make place`, `make cts`, `make route`, `make finish` | the flow stage by stage, each restarting from the stage that changed |
+| `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` (last repairs on the routed database) is a stage of its own, not yet run |
 | `make views` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/dce.toml` and the own checks |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/dce.toml --record` and the own checks |
 | `make check-scan check-four-state check-clock check-em check-trunk` | the own checks on the final database |
 
 The tools needed are those installed on the build machine: the `signoff`
