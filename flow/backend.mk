@@ -16,7 +16,7 @@ HANDOFF            := build/handoff
 BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl
 BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_repair.tcl
 BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route
-BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing
+BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing flow/finish_names.tcl
 
 .PHONY: cts grt route eco finish views layout-final
 

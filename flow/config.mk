@@ -107,3 +107,4 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 
 # ------------------------------------------------------------ finishing
 export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/finish_names.tcl
