@@ -279,3 +279,69 @@ exist yet.
        no slot.
      - model mutant two-frees; planned: bench stale retire in the cycle a
        stripe read-out ends, then sixteen more sectors with spare stalls
+
+2 Results for R1 to R13
+===============================================================================
+
+The results below are those of the first full sign-off run on the routed
+design (signoff-01 in the run records) and of the own checks on the same
+layout. Bench runs passed there on the RTL and, under ``gatesim``, on the
+synthesised and the final netlist. The protocol models were not run again
+for this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - No.
+     - Test or run
+     - Result
+   * - R1
+     - ``test=host``
+     - pass (bench, gatesim)
+   * - R2
+     - ``test=host``; model runs and mutant stale-before-source
+     - pass (bench, gatesim); models and mutant as last run with
+       ``make model`` and ``make model-mutant`` (commit 2162968)
+   * - R3
+     - ``test=rebuild``
+     - pass (bench, gatesim)
+   * - R4
+     - ``test=host``; model mutants hit-keeps-offer, host-request-early
+     - pass (bench, gatesim); model mutants caught when last run (commit
+       2162968)
+   * - R5
+     - ``test=rebuild``; model run messages-deep, mutant rebuild-behind-source
+     - pass (bench, gatesim); model mutant caught when last run (commit
+       2162968)
+   * - R6
+     - ``test=framing``
+     - pass (bench, gatesim)
+   * - R7
+     - ``test=reset``
+     - pass (bench, gatesim)
+   * - R8
+     - ``test=reset``; ``make test-apb``
+     - pass (bench, gatesim; ``make test-apb`` in CI)
+   * - R9
+     - ``test=bist``; sign-off timing in bist mode
+     - bench and gatesim pass; timing in bist mode misses (setup -2.470 ns
+       at slow, hold -0.164 ns at fast), listed in ``signoff/pending``
+   * - R10
+     - sign-off setup at slow, macro read path class
+     - miss: setup -2.470 ns at slow in func, on BIST signature wires, not on
+       the macro read path; the read path itself has not been reported apart
+       yet. Listed in ``signoff/pending``
+   * - R11
+     - sign-off hold at slow and fast; cell count after repair
+     - miss: hold -0.164 ns at fast in func and -2.131 ns at slow in shift;
+       867 hold buffers at the clock tree. Listed in ``signoff/pending``
+   * - R12
+     - ``make check-clock``; sign-off clock slew
+     - miss: skew 1.134 ns at slow (insertion 2.871 ns passes), clock pin
+       slew 355 ps at typical. Listed in ``signoff/pending``
+   * - R13
+     - sign-off IR drop at the peak window with the added macro power;
+       ``make check-em``
+     - miss: drop 1.956% on VSS and 1.704% on VDD against 1.6%; EM over on
+       the Metal1 rails and Metal5 straps. Listed in ``signoff/pending``

@@ -10,3 +10,5 @@ ci-place,fb3f143,detailed place,-0.073,-0.268,,,,,
 backend-03-drt,09fa69c,detailed route (stopped unfinished),,,,,36615,,
 backend-05-cts,fb13369,clock tree,0.042,0.000,0.037,,,1014660,52101
 backend-05-grt,fb13369,global route,-0.081,-0.423,-0.094,0,,1036010,53553
+backend-05-drt,bf5982f,detailed route,,,,,39,1042330,54115
+signoff-01,c4f35af,sign-off (full run),-2.470,-61.91,-2.131,,5,1042330,54115

@@ -8,27 +8,33 @@ reorder. It is one flat block, `dce`, in IHP SG13G2 at 125 MHz, with about
 32,000 logic cells and fourteen SRAM macros, taken through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Layout](doc/layout_placed.png)
+![Layout](doc/layout.png)
 
-The picture shows the placed design: three columns of two-port macros in four
+The picture shows the routed design of signoff-01 (`doc/layout.png`, made
+from its GDS by `make layout-final`; `doc/layout_placed.png` shows the
+placement): three columns of two-port macros in four
 rows (stripe bank 0, stripe bank 1, reorder queue, one 32-bit slice a row), the
 two bitmap macros at the north edge and the east spine with the APB, register,
 BIST and host logic.
 
 ## Status
 
-The design is **not signed off**. The second pass of the current RTL has been routed in
-detail (34 markers left after the bounded route and its antenna rounds so far,
-runs/backend-05-pass.rst); its GDS and the first full `signoff run` on it
-are being made. Every open item stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. The current RTL has been taken through
+the flow to a routed database and GDS (backend-05-pass), and the first full
+`signoff run signoff/dce.toml --record` has been made on them (signoff-01,
+figures in `runs/signoff.csv`). Function, gate-level simulation,
+equivalence, crossings, placement, macros, grid, power and the constraint
+checks pass; timing, electrical, clocks, routing, antenna and IR miss, and
+each miss stands in `signoff/pending` with its figure, own checks' misses
+under keys without a colon. runs/signoff-01.rst gives the tool's lines, the
+diagnosis and the fixes that follow.
 
 - Function: `signoff run --only lock,design,bench,coverage,mutants` passes
   (ten bench runs, coverage 100% of lines and 98.6% of branches, mutants 29
   of 30 and 18 of 20). The bench measures 33 cycles a sector on the direct
   path and a latency of 7 cycles.
 - CI (`make test`) passed in a clean clone of commit `bf5982f` in about 23
-  minutes: the function checks, the own tests, placement, the floorplan and
+  minutes (no file that CI uses has changed since): the function checks, the own tests, placement, the floorplan and
   scan check, and `signoff run --early` (lock, sdc, constrained,
   exceptions).
 - The design is flat, so there is no hierarchy, and flat timing is
@@ -42,7 +48,13 @@ figure.
   wire estimate, loads over the fanout limit are split, and a timed leaf
   balance narrows the spread; detailed routing is bounded at 20 passes.
   The ECO stage on the routed database (`make eco`) exists but has not been
-  run, so `make finish` takes the routed database as it is.
+  run, so `make finish` takes the routed database as it is. The finish
+  stage renames nets that share a cell's name before the final netlist is
+  written (flow/finish_names.tcl).
+- The build that was signed off was made stage by stage with the flow's
+  ORFS commands in a second build variant, then put in place of the first,
+  not by one `make signoff` from a clean checkout; `make signoff` runs the
+  same stages and has not been run end to end.
 
 ## Targets and results
 
@@ -56,21 +68,23 @@ global-route parasitics, not on an extracted layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so in `constraints/` | signoff --early (CI) |
-| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,212 logic cells at synthesis, without buffers and ties | flow-02-synth |
+| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-01 |
+| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,212 logic cells at synthesis, without buffers and ties; 54,115 cells in the final database | flow-02-synth, signoff-01 |
 | Macros | 14 at full size, 2,108,000 um2 | 14 placed, 2,108,006 um2 | flow-06-place |
-| Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 56% after the clock tree | backend-05-cts |
-| Direct throughput | 33 cycles a sector | 33.0 | bench `test=workload` |
-| Direct latency | at most 8 cycles | 7 | bench `test=workload` |
-| Setup, every mode, slow | no violation | -0.081 ns at global route (estimate) | backend-05-grt |
-| Hold, slow and fast | no violation | -0.094 ns at global route (estimate) | backend-05-grt |
-| Clock insertion delay | at most 3.0 ns | 2.117 ns latest register at slow after the tree (estimate, Metal5 clock wires) | backend-05-cts |
-| Clock skew | at most 0.6 ns | 0.550 ns over clk registers at slow after the tree (estimate); macros and other corners not yet measured | backend-05-cts |
-| Detailed route | no marker | 34 markers after the third of four routing rounds (20 passes, then antenna rounds) | backend-05-pass |
-| Static IR drop at 1.25 x peak | at most 2% per rail | not yet measured | |
-| EM at 1.25 x peak current | 60% of the LEF DC limit | not yet measured | |
-| Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048 | flow-06-place, check_floorplan |
-| BIST | March C- on all 14 macros | passes in RTL (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | |
+| Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 56.7% in the final database | backend-05-pass |
+| Direct throughput | 33 cycles a sector | 33.0 | signoff-01 (bench `test=workload`) |
+| Direct latency | at most 8 cycles | 7 | signoff-01 (bench `test=workload`) |
+| Function | bench, coverage 90%, mutants | 10 runs pass on RTL and both netlists; 100% lines, 98.6% branches; mutants 29/30, 18/20 | signoff-01 |
+| Setup, every mode, slow | no violation | -2.470 ns in func and bist (222 endpoints, BIST signature wires); shift passes | signoff-01 |
+| Hold, slow and fast | no violation | -0.164 ns at fast in func and bist; -2.131 ns at slow in shift (APB port registers) | signoff-01 |
+| Clock insertion delay | at most 3.0 ns | 2.871 ns at slow (extracted) | signoff-01, `make check-clock` |
+| Clock skew | at most 0.6 ns | 1.134 ns at slow, 0.820 ns at typical, 0.636 ns at fast over clk register and SRAM pins | signoff-01, `make check-clock` |
+| Routing | no short or open | 4 shorts and 1 spacing to the supply grid (39 router markers) | signoff-01 |
+| Static IR drop at 1.25 x peak | 2% per rail (1.6% at the peak) | 1.956% VSS, 1.704% VDD at the peak window's power | signoff-01 |
+| EM at 1.25 x peak current | 60% of the LEF DC limit | Metal1 rails 1.317 and Metal5 straps 1.722 of that limit; vias and top metals within | signoff-01, `make check-em` |
+| DRC and LVS | clean | running in signoff-01 when this was written | signoff-01 |
+| Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048, a pattern shifted through each on the final netlist | `make check-scan` on signoff-01's layout |
+| BIST | March C- on all 14 macros | passes in RTL and both netlists (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | signoff-01 |
 
 ## Using the repository
 
