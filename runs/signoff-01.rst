@@ -45,8 +45,16 @@ Misses
   OPEN  ir      drop/VSS: 1.9561 % (at most 1.6), 23.5 mV at wire30995 (13.397, 736.797)
                 drop/VDD: 1.7037 % (at most 1.6), 20.4 mV at wire31057 (25.877, 732.867)
 
-The kit's DRC deck and LVS were still running when this record was
-written.
+::
+
+  OPEN  lvs     10 of 11 items passed, 1738 s
+                fail shorts: 2 shorts: VDD [...] with _23547_ [_54212_/Y (1688.88, 1328.67)] with
+                u_stripe_bank1.u_slice0_ram.u_collar.signature_clk [...], VSS [...] with _07374_
+                [_35593_/Y (1460.40, 689.85)] with u_table.g_offset[18].u_offset_gate.gclk [...]
+                note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+                RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
+LVS finds only the four routing shorts. ⟦DRC⟧
 
 Own checks on the same layout
 -----------------------------
