@@ -54,7 +54,8 @@ Misses
                 note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
                 RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
 
-LVS finds only the four routing shorts. ⟦DRC⟧
+LVS finds only the four routing shorts. The kit's DRC deck was still running
+when this was written.
 
 Own checks on the same layout
 -----------------------------
