@@ -33,9 +33,16 @@ diagnosis and the fixes that follow.
   (ten bench runs, coverage 100% of lines and 98.6% of branches, mutants 29
   of 30 and 18 of 20). The bench measures 33 cycles a sector on the direct
   path and a latency of 7 cycles.
+- Three mutants survive the bench and still need better tests: 16
+  (`u_peer_ingress.acc_xor` stuck at 1 in the logic of
+  `u_stripe_bank1.read_en`, rtl/dce_stripe_bank.sv line 51), 92
+  (`u_sweep.flush` stuck at 1 in the logic of `u_release.chunk_inflight`,
+  rtl/dce_release.sv line 381) and 98 (`u_apb_bridge.bus_valid` stuck at 1
+  in the logic of `u_regs.bus_error`, rtl/dce_regs.sv line 443), from the
+  mutants check of signoff-01.
 - CI (`make test`) passed in a clean clone of commit `bf5982f` in about 23
-  minutes (no file that CI uses has changed since): the function checks, the own tests, placement, the floorplan and
-  scan check, and `signoff run --early` (lock, sdc, constrained,
+  minutes (no file that CI uses has changed since): the function checks,
+  the own tests, placement, the floorplan and scan check, and `signoff run --early` (lock, sdc, constrained,
   exceptions).
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
