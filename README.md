@@ -11,7 +11,8 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 ![Layout](doc/layout.png)
 
 The picture shows the routed design of signoff-01 (`doc/layout.png`, made
-from its GDS by `make layout-final`; `doc/layout_placed.png` shows the
+from its GDS by flow/finish_image.py with the arguments of `make
+layout-final`; `doc/layout_placed.png` shows the
 placement): three columns of two-port macros in four
 rows (stripe bank 0, stripe bank 1, reorder queue, one 32-bit slice a row), the
 two bitmap macros at the north edge and the east spine with the APB, register,
@@ -42,8 +43,8 @@ diagnosis and the fixes that follow.
   mutants check of signoff-01.
 - CI (`make test`) passed in a clean clone of commit `bf5982f` in about 23
   minutes (no file that CI uses has changed since): the function checks,
-  the own tests, placement, the floorplan and scan check, and `signoff run --early` (lock, sdc, constrained,
-  exceptions).
+  the own tests, placement, the floorplan and scan check, and `signoff run
+  --early` (lock, sdc, constrained, exceptions).
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
 - RTL freeze: the RTL was frozen at commit `2d40cf5`, the last change to
@@ -58,7 +59,7 @@ diagnosis and the fixes that follow.
   run, so `make finish` takes the routed database as it is. The finish
   stage renames nets that share a cell's name before the final netlist is
   written (flow/finish_names.tcl).
-- The build that was signed off was made stage by stage with the flow's
+- The build that signoff-01 judged was made stage by stage with the flow's
   ORFS commands in a second build variant, then put in place of the first,
   not by one `make signoff` from a clean checkout; `make signoff` runs the
   same stages and has not been run end to end.
