@@ -93,7 +93,12 @@ Diagnosis
 - Clock pin slew and the wider skew after extraction (1.134 ns against
   0.550 ns on placement estimates) have not been traced to their nets yet;
   the leaf balance, whose moves were judged on placement estimates, is one
-  suspect.
+  suspect. Two nets were read in the final database: the worst slew pin,
+  ``u_stripe_bank0.read_addr[4]``, hangs on ``clknet_6_20__leaf_clk_regs``,
+  a trunk net with 14 loads over 850 by 340 um that drives register clock
+  pins directly; the latest register, ``u_sweep.cache_data[29]``, is
+  behind a leaf buffer fed through ``wire30107``, a long-wire repeater on
+  a net that is not marked as a clock net, which the balance does not see.
 - IR drop is worst at the west edge, about 700 um from the nearest
   TopMetal2 tap; the Metal1 rails there carry more than their EM share.
 - The router left 39 markers, nearly all signal wires against the grid's
