@@ -54,8 +54,11 @@ Misses
                 note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
                 RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
 
-LVS finds only the four routing shorts. The kit's DRC deck was still running
-when this was written.
+LVS finds only the four routing shorts. The kit's DRC deck (started at 03:45 UTC
+in eight parts) had not finished when the session had to end at about
+04:55 UTC, so the run printed no verdict and did not write
+``runs/signoff.csv``; the checks goals, faults, levels and record had not
+reported either. DRC counts as not passed.
 
 Own checks on the same layout
 -----------------------------

@@ -22,8 +22,10 @@ BIST and host logic.
 
 The design is **not signed off**. The current RTL has been taken through
 the flow to a routed database and GDS (backend-05-pass), and the first full
-`signoff run signoff/dce.toml --record` has been made on them (signoff-01,
-figures in `runs/signoff.csv`). Function, gate-level simulation,
+`signoff run signoff/dce.toml --record` has been run on them (signoff-01). Every
+check but the kit's DRC deck finished; DRC was still running after an
+hour when the session had to end, so the run has no verdict line and
+wrote no `runs/signoff.csv`. Function, gate-level simulation,
 equivalence, crossings, placement, macros, grid, power and the constraint
 checks pass; timing, electrical, clocks, routing, antenna and IR miss, and
 each miss stands in `signoff/pending` with its figure, own checks' misses
@@ -67,8 +69,8 @@ diagnosis and the fixes that follow.
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`; `runs/signoff.csv` holds the figures of
-the full sign-off run.
+with a record of each in `runs/`. signoff-01 did not reach the end that
+writes `runs/signoff.csv` (see Status).
 
 The targets come from the requirements and the locked limits in
 `signoff/dce.limits.toml`. Figures marked "estimate" rest on placement or
@@ -90,7 +92,7 @@ global-route parasitics, not on an extracted layout.
 | Routing | no short or open | 4 shorts and 1 spacing to the supply grid (39 router markers) | signoff-01 |
 | Static IR drop at 1.25 x peak | 2% per rail (1.6% at the peak) | 1.956% VSS, 1.704% VDD at the peak window's power | signoff-01 |
 | EM at 1.25 x peak current | 60% of the LEF DC limit | Metal1 rails 1.317 and Metal5 straps 1.722 of that limit; vias and top metals within | signoff-01, `make check-em` |
-| DRC and LVS | clean | running in signoff-01 when this was written | signoff-01 |
+| DRC and LVS | clean | LVS: only the four routing shorts; DRC: the deck had not finished after an hour | signoff-01 |
 | Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048, a pattern shifted through each on the final netlist | `make check-scan` on signoff-01's layout |
 | BIST | March C- on all 14 macros | passes in RTL and both netlists (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | signoff-01 |
 
