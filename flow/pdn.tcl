@@ -13,10 +13,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------ strap geometry
-# Each strap pair is VDD then VSS, 14 um each with 2 um between, so a pair
-# spans exactly the 30 um of a tap. About 6% of each top layer goes to each
-# net. TopMetal1 pairs stand at every twelfth of the die width, so a pair
-# lies under each tap at the sixths of the north and south edges.
+# Each main strap pair is VDD then VSS, 14 um each with 2 um between, so a
+# pair spans exactly the 30 um of a tap. About 6% of each top layer goes to
+# each net. Main TopMetal1 pairs stand at every twelfth of the die width, so
+# a pair lies under each tap at the sixths of the north and south edges.
+#
+# Feed pairs of 4 um stand halfway between the main pairs and 30 um inside
+# each core edge. In signoff-01, with main pairs only, the Metal1 rails ran
+# up to 121 um to a via stack (234 um at the west and east ends): the rails
+# carried 1.32 times the EM limit and the west end dropped 1.96% against
+# 1.6%. The feed pairs halve the interior runs and end the edge runs at
+# 30 um, for about 1.7% more of TopMetal1 to each net.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
@@ -45,6 +52,18 @@ define_pdn_grid -name core -voltage_domains {CORE}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $vertical_pitch -offset $vertical_offset -starts_with POWER -extend_to_boundary
+set feed_width   4.0
+set feed_shift   [expr {($feed_width + $strap_spacing) / 2}]
+set core_width   [expr {[$core dx] / double($dbu)}]
+set feed_offset  [expr {round(($vertical_pitch / 2 - $feed_shift - $core_x0) * 100) / 100.0}]
+set feed_edge    30.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $feed_width -spacing $strap_spacing \
+  -pitch $vertical_pitch -offset $feed_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $feed_width -spacing $strap_spacing \
+  -pitch $vertical_pitch -offset [expr {$feed_edge - $feed_shift}] -number_of_straps 1 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $feed_width -spacing $strap_spacing \
+  -pitch $vertical_pitch -offset [expr {round(($core_width - $feed_edge - $feed_shift) * 100) / 100.0}] -number_of_straps 1 \
+  -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $horizontal_pitch -offset $horizontal_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -53,9 +72,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ------------------------------------------------------------ macro grid
 # The SRAM supply pins (VDD!, VDDARRAY!, VSS!) run upright on Metal4 and the
 # stock grid never reaches them. Metal5 straps cross them and rise to the
-# TopMetal1 straps above.
+# TopMetal1 straps above. In signoff-01, straps of 3 um at a 40 um pitch
+# carried 1.72 times the EM limit; 4 um at a 24 um pitch carry 0.45 of that
+# current density for each macro current.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
   -voltage_domains {CORE} -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -spacing 2.0 -pitch 40.0 -offset 10.0 -starts_with POWER
+add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -spacing 2.0 -pitch 24.0 -offset 6.0 -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

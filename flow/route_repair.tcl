@@ -24,7 +24,10 @@ repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -
 detailed_placement
 global_route -end_incremental
 
-repair_antennas -iterations 5
+# A margin of 20% on the ratio: in signoff-01 the router's own three rounds
+# after detailed routing, each a full reroute of about 18 minutes, still left
+# a clock net at 278.9 against 200.
+repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas
 
