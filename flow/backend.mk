@@ -13,7 +13,7 @@ BACKEND_FINAL_ODB  := $(FLOW_RESULTS)/6_final.odb
 BACKEND_FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
 HANDOFF            := build/handoff
 
-BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl
+BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_test_clock.tcl
 BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_repair.tcl
 BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route
 BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing flow/finish_names.tcl

@@ -255,6 +255,9 @@ foreach clock_name {clk pclk} {
   clock_balance::run $clock_name
 }
 
+# ------------------------------------------------------------ test clock into the APB clock mux
+source [file join [file dirname [info script]] cts_test_clock.tcl]
+
 # ------------------------------------------------------------ repair
 estimate_parasitics -placement
 repair_design_helper
