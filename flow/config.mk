@@ -61,6 +61,7 @@ export HOLD_SLACK_MARGIN             = 0.05
 # Signals stay on Metal2 to TopMetal1. TopMetal2 carries supply only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/parasitics.tcl
 
 # ------------------------------------------------------------ clock tree
 # The SRAM clock pins leave the tree builder's view and come back one level

@@ -22,7 +22,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 FLOW_SYNTH_HOOKS     := $(FLOW_OUT)/settings-synthesis $(FLOW_OUT)/settings-macros-and-corners flow/synth.tcl
 FLOW_FLOORPLAN_HOOKS := $(FLOW_OUT)/settings-floorplan $(FLOW_OUT)/settings-routing-layers \
-                        flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
+                        flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/parasitics.tcl \
                         flow/tracks.tcl flow/taps.tcl
 FLOW_PLACE_HOOKS     := $(FLOW_OUT)/settings-placement flow/scan_stitch.tcl flow/test_tree.tcl flow/pins.tcl flow/global_place.tcl flow/resize.tcl flow/place_repair.tcl
 
