@@ -2924,10 +2924,53 @@ module dce_tb;
   endtask
 
   // ------------------------------------------------------------ registers
+  // A host sector makes the engine busy around the cycle in which the core
+  // makes the BITMAP_DATA_HI write. The write is either made without an
+  // error or refused with an error and no effect.
+  task automatic bitmap_write_race(input int delay, inout int made, inout int refused);
+    logic [63:0] previous;
+    logic [63:0] value;
+    logic [63:0] readback;
+    logic [31:0] rdata;
+    bit          slverr;
+    previous = {32'h0F0F_0000, 32'hA5A5_0000} | 64'(delay);
+    value    = ~previous;
+    wait_idle(2000, "before an idle-only bitmap write");
+    bitmap_write(7, previous);
+    apb_wr(REG_BITMAP_LO, value[31:0]);
+
+    fork
+      apb_rw(1'b1, REG_BITMAP_HI, value[63:32], rdata, slverr);
+      begin
+        wait_clk(delay);
+        host_write(48'h0000_000A_0000 + 48'(delay), HOST_GOOD);
+      end
+    join
+    wait_host_drained(4000);
+    wait_idle(2000, "after an idle-only bitmap write");
+
+    bitmap_read(7, readback);
+    if (slverr) begin
+      refused = refused + 1;
+      if (readback !== previous) begin
+        fail($sformatf("BITMAP_DATA_HI write %0d cycles before a host sector: slverr, but the word changed from %h to %h",
+                       delay, previous, readback));
+      end
+    end else begin
+      made = made + 1;
+      if (readback !== value) begin
+        fail($sformatf("BITMAP_DATA_HI write %0d cycles before a host sector: no slverr, but the word reads %h, expected %h",
+                       delay, readback, value));
+      end
+    end
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [63:0] word;
     logic [11:0] unmapped [0:9];
+    int          made;
+    int          refused;
     default_traffic();
 
     // reset values
@@ -3041,6 +3084,21 @@ module dce_tb;
     if (word !== 64'd0) fail($sformatf("bitmap word 1023 reads %h after clear", word));
     bitmap_read(512, word);
     if (word !== 64'd0) fail($sformatf("bitmap word 512 reads %h after clear", word));
+
+    // idle-only bitmap write against a host sector arriving
+    set_mirror(1'b1);
+    made = 0;
+    refused = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      bitmap_write_race(delay, made, refused);
+    end
+    $display("regs: %0d bitmap writes made and %0d refused as a host sector arrived", made,
+             refused);
+    if (made == 0 || refused == 0) begin
+      fail("the host sectors never crossed the core's access of BITMAP_DATA_HI");
+    end
+    check_host_complete("host sectors against a bitmap write");
+    set_mirror(1'b0);
 
     // idle-only registers while busy
     src_delay = 400;
