@@ -419,6 +419,9 @@ DIRECT or REBUILT, not at the head     stale, retires unwritten, slot freed at
                                        its retire
 head, requesting the spare arbiter     stale, request withdrawn from the next
                                        cycle, retires unwritten
+head, eighth sector held by the chunk  stale, never granted, retires unwritten
+interlock                              after the earlier eighth sector's
+                                       ``spw_last`` and its chunk bit
 head, granted in the check cycle       no hit, the clone sector leaves first
                                        and the host sector follows it
 retired                                no hit, host sector follows the clone
@@ -427,9 +430,14 @@ already stale                          no change, not counted again
 =====================================  ========================================
 
 A hit increments CNT_HOST_HIT. A stale entry retires in a cycle in which the
-release unit frees no slot of its own. In every case the host sector goes to
-the spare after the check, so for each LBA the last sector on the spare is the
-host data or data read after the host write.
+release unit frees no slot of its own. The eighth sector of a chunk waits at
+the head without requesting the arbiter until the ``spw_last`` of the
+previous eighth sector has been accepted and that chunk's bit has been handed
+to the bitmap ("Troutdale-DCE Specification", sections "Release" and "Chunk
+interlock"). It waits there only when sectors 0 to 6 of its chunk were
+retired stale, and a host write to it in that time is a hit. In every case
+the host sector goes to the spare after the check, so for each LBA the last
+sector on the spare is the host data or data read after the host write.
 
 A host write outside the window is not checked and is sent while MIRROR is 1.
 While MIRROR is 0 host sectors are accepted, dropped and not checked. A host

@@ -102,7 +102,8 @@ peers. Direct sectors and host sectors leave exactly as received.
 
 The release unit takes entries strictly in allocation order, which is LBA
 order. While the head entry is ready and not stale it requests the spare
-arbiter. The entry retires in the cycle of its grant, and its sector is read
+arbiter, unless it is an eighth sector held by the chunk interlock below.
+The entry retires in the cycle of its grant, and its sector is read
 from its reorder or stripe slot only after that, so no data leaves for an
 entry that a host write can still make stale. The arbiter holds up to two
 granted sectors in grant order, and the reads of the next sector overlap the
@@ -114,6 +115,20 @@ gaps. An unrecoverable sector is sent with the data as accumulated and
 by peers, which wait for the stripe bank's read port. The spare stream is
 shared sector by sector, round robin, between the release unit and the host
 path.
+
+The eighth sector of a chunk (offset modulo 8 equal to 7) requests the
+arbiter only when every earlier eighth sector that was granted has had its
+``spw_last`` accepted, and no chunk bit is waiting for the bitmap. The release
+unit holds one pending bitmap set, so a chunk's eighth sector waits until the
+bit of the chunk before it has been handed to the bitmap. The wait ends in
+the second cycle after the earlier eighth sector's ``spw_last`` is accepted,
+with the timing of section 5.3. Seven sectors normally stream between two
+eighth sectors, far longer than the wait, so the interlock holds an entry
+only when sectors 0 to 6 of its chunk were all retired stale. Until its grant
+the held entry is an ordinary head entry. A host write can still make it
+stale, and it then counts in CNT_HOST_HIT and retires unwritten. If the
+release unit is halted for BIST during the wait (section 8.2), the entry is
+not sent.
 
 1.5 Host writes
 ---------------
@@ -144,9 +159,12 @@ A chunk's bitmap bit is set when its eighth sector (offset modulo 8 equal to
 7) has completed and no earlier sector of the clone is still on the spare
 stream. A sector completes when its ``spw_last`` is accepted, or when it is
 retired stale. An unrecoverable sector counts as completed, and the error is
-counted and reported. A stale eighth sector that retires while an earlier
-clone sector is still streaming therefore sets the bit only after that
-sector's ``spw_last`` has been accepted.
+counted and reported. The release unit hands the bits to the bitmap one at
+a time, through a single pending set. A stale eighth sector therefore retires
+only when every granted clone sector has had its ``spw_last`` accepted and no
+bit is pending, and it requests its bit as it retires. An eighth sector that
+is written waits at the head under the chunk interlock of section 1.4
+instead, so no two chunk bits are ever pending together.
 
 DONE is set when three conditions hold together: the sweep has passed the last
 chunk, the table is empty, and no clone sector is on the spare stream. CLONE
@@ -343,7 +361,9 @@ sectors. The reorder queue writes on port B while the release reads another
 slot on port A, each stream carries one beat per cycle, the next sector is
 granted in the cycle in which its predecessor issues its last read, and the
 sweep allocates an entry as often as every second cycle, far more than one
-per 33 cycles.
+per 33 cycles. The one exception is an eighth sector held by the chunk
+interlock of section 1.4, which follows the previous eighth sector after the
+gap given in section 5.3.
 
 The latency of a good sector is counted from the clock edge at which its last
 source beat is transferred (edge 0) to the edge at which its first spare beat
@@ -379,6 +399,34 @@ the stages of the accumulate pipeline (read, XOR and write) and the
 completion register before the entry is ready. A host sector goes to the
 spare after the host transport and the table check (section 6.3) and needs no
 macro.
+
+5.3 Chunk interlock
+-------------------
+
+An eighth sector held by the chunk interlock is granted two cycles after the
+earlier eighth sector completes. For a direct sector the stages are counted
+from the clock edge at which the earlier eighth sector's ``spw_last`` is
+transferred (edge 0), with ``spw_ready`` at 1 and no host sector granted in
+between. They are listed below.
+
+=====  ===================  ===================================================
+Edge   Stage                Action
+=====  ===================  ===================================================
+0      sent                 last beat of the earlier eighth sector accepted,
+                            bitmap set requested
+1      bitmap set           chunk bit handed to the bitmap, interlock released
+2      grant                held entry granted and retired, beat-0 address
+                            registered for port A
+3      macro read           reorder macros clocked with the beat-0 address
+4      capture              read data in the wrapper's capture flop
+5      spare register       ``spw_valid`` and beat 0 on the south pins
+6      transfer             first spare beat accepted
+=====  ===================  ===================================================
+
+``spw_valid`` is therefore 0 for the five cycles between the two sectors. A
+host write whose check cycle ends at edge 1 or earlier finds the held entry
+and makes it stale. One checked in the grant cycle does not hit, as for any
+head entry.
 
 
 6 Clocking

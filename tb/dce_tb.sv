@@ -378,6 +378,7 @@ module dce_tb;
   longint          src_done_cycle_of[0:MAX_OFFSETS-1];
   longint          rreq_cycle_of[0:MAX_OFFSETS-1];
   longint          spw_cycle_of [0:MAX_OFFSETS-1];
+  longint          spw_last_cycle_of [0:MAX_OFFSETS-1];
   int              last_sreq_offset  = -1;
   int              last_clone_offset = -1;
   int              sreq_count   = 0;
@@ -615,6 +616,7 @@ module dce_tb;
       src_done_cycle_of[i] = -1;
       rreq_cycle_of[i]     = -1;
       spw_cycle_of[i]      = -1;
+      spw_last_cycle_of[i] = -1;
     end
     last_sreq_offset  = -1;
     last_clone_offset = -1;
@@ -1092,6 +1094,7 @@ module dce_tb;
           end
           clone_written[offset] = 1'b1;
           spw_cycle_of[offset] = spw_first_cycle;
+          spw_last_cycle_of[offset] = longint'(cycle);
           if (version == 0) begin
             if (offset <= last_clone_offset) begin
               fail($sformatf("clone write of offset %0d after offset %0d", offset,
@@ -2259,6 +2262,86 @@ module dce_tb;
     end
   endtask
 
+  // Host writes make offsets 8 to 14 stale while their reads are
+  // outstanding, so offset 15 reaches the head while offset 7 is still on
+  // the spare stream. The spare is held until offset 15 has arrived.
+  task automatic chunk_interlock_setup();
+    src_delay = 300;
+    program_window(SC_OLDWINDOW, 1'b1);
+    start_clone(1'b1);
+    wait_sreq(15, 4000);
+    for (int offset = 8; offset < 15; offset++) begin
+      host_write(48'(win_base + longint'(offset)), HOST_GOOD);
+    end
+    wait_src_done(7, 20000);
+    spw_hold = 1'b1;
+    wait_src_done(15, 20000);
+    wait_clk(40);
+    spw_hold = 1'b0;
+  endtask
+
+  task automatic chunk_interlock_end(input int host_hits, input string what);
+    logic [63:0] word;
+    wait_done(20000, what);
+    wait_host_drained(4000);
+    wait_idle(2000, what);
+    check_window_complete(what);
+    check_host_complete(what);
+    apb_expect(REG_CNT_HOST_HIT, 32'hFFFF_FFFF, 32'(host_hits), {what, " CNT_HOST_HIT"});
+    apb_expect(REG_CNT_DIRECT, 32'hFFFF_FFFF, 32'(16 - host_hits), {what, " CNT_DIRECT"});
+    apb_expect(REG_PROGRESS, 32'h000F_FFFF, 32'd16, {what, " PROGRESS"});
+    bitmap_read(0, word);
+    if (word !== 64'h3) begin
+      fail($sformatf("%s: bitmap word 0 reads %h, expected both chunk bits", what, word));
+    end
+  endtask
+
+  // Offset 15 is granted two cycles after the spw_last of offset 7, so its
+  // first beat is transferred six cycles after that last beat.
+  task automatic chunk_interlock_gap(input string what);
+    longint gap;
+    chunk_interlock_setup();
+    chunk_interlock_end(7, what);
+    if (!clone_written[7] || !clone_written[15]) begin
+      fail($sformatf("%s: offsets 7 and 15 not both written by the clone", what));
+    end else begin
+      gap = spw_cycle_of[15] - spw_last_cycle_of[7];
+      $display("%s: offset 15 first beat %0d cycles after the last beat of offset 7", what, gap);
+      if (gap != 64'd6) begin
+        fail($sformatf("%s: offset 15 first beat %0d cycles after the last beat of offset 7, expected 6",
+                       what, gap));
+      end
+    end
+  endtask
+
+  // The last beat of offset 7 is held on the spare stream, so offset 15 is
+  // still an ungranted head entry when the host write to it is checked.
+  task automatic chunk_interlock_hit(input string what);
+    int waited;
+    chunk_interlock_setup();
+    waited = 0;
+    while (!(spw_current_lba == 48'(win_base + 7) && spw_beat >= 29)) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 4000) begin
+        fatal($sformatf("%s: offset 7 never reached its last beats on the spare", what));
+      end
+    end
+    spw_hold = 1'b1;
+    wait_clk(30);
+    host_write(48'(win_base + 15), HOST_GOOD);
+    wait_clk(60);
+    apb_expect(REG_CNT_HOST_HIT, 32'hFFFF_FFFF, 32'd8, {what, " CNT_HOST_HIT before spw_last"});
+    if (spw_current_lba !== 48'(win_base + 7) || spw_beat == 0) begin
+      fail($sformatf("%s: offset 7 completed while the spare was held", what));
+    end
+    spw_hold = 1'b0;
+    chunk_interlock_end(8, what);
+    if (clone_written[15]) begin
+      fail($sformatf("%s: offset 15 written by the clone after a host hit", what));
+    end
+  endtask
+
   task automatic test_host();
     logic [31:0] value;
     logic [47:0] lba;
@@ -2335,6 +2418,10 @@ module dce_tb;
     host_sweep(SC_HOSTGOOD, 64, 1, 110, "host write on the head, good sector");
     peer_delay = 30;
     host_sweep(SC_HOSTFAIL, 32, 7, 200, "host write on the head, failed sector");
+
+    // chunk interlock between eighth sectors
+    chunk_interlock_gap("chunk interlock gap");
+    chunk_interlock_hit("host write during the chunk interlock");
 
     // earlier windows and a pause
     src_delay = 2;
