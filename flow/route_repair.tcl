@@ -22,7 +22,16 @@ global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
 detailed_placement
-global_route -end_incremental
+
+# With the parasitics fitted to sign-off's extraction the repair changed
+# about 3,000 cells, and the incremental route then stopped on an edge count
+# that had wrapped (GRT-0228, usage 65535 against 3400). The whole design is
+# then routed again from the start.
+if {[catch {global_route -end_incremental} error]} {
+  utl::warn FLW 976 "incremental global route stopped ($error), routing the whole design again"
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
