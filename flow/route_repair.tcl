@@ -4,8 +4,12 @@
 
 # Placement estimates missed the detours of the global routes, so weak
 # cells were left driving 0.2 to 0.3 pF (a mux2_1 took 1.5 ns, slew 1.8 ns).
-# Slew and load are repaired here, then setup and hold, and the changed nets
-# are routed again before their antennas are checked once more. Run through
+# Slew and load are repaired here, then setup, and the changed nets are
+# routed again before their antennas are checked once more. Hold is left to
+# the ECO stage on extracted parasitics: here, with the fitted parasitics,
+# the estimate put 0.48 ns of wire on single clock leaves at the fast corner
+# (hold -0.726 ns, 1,835 endpoints), and the hold repair stopped the
+# incremental route on a wrapped edge count (GRT-0228). Run through
 # the ORFS run target, in a session of its own: inside the global-route
 # stage, after its antenna repair, -start_incremental stopped with EST-0104.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,18 +24,9 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 
 repair_design -match_cell_footprint
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
 detailed_placement
-
-# With the parasitics fitted to sign-off's extraction the repair changed
-# about 3,000 cells, and the incremental route then stopped on an edge count
-# that had wrapped (GRT-0228, usage 65535 against 3400). The whole design is
-# then routed again from the start.
-if {[catch {global_route -end_incremental} error]} {
-  utl::warn FLW 976 "incremental global route stopped ($error), routing the whole design again"
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-}
+global_route -end_incremental
 
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
