@@ -4,12 +4,11 @@
 
 # Placement estimates missed the detours of the global routes, so weak
 # cells were left driving 0.2 to 0.3 pF (a mux2_1 took 1.5 ns, slew 1.8 ns).
-# Slew and load are repaired here, then setup, and the changed nets are
-# routed again before their antennas are checked once more. Hold is left to
+# Slew and load are repaired here, then setup, and the design is routed
+# again before its antennas are checked once more. Hold is left to
 # the ECO stage on extracted parasitics: here, with the fitted parasitics,
 # the estimate put 0.48 ns of wire on single clock leaves at the fast corner
-# (hold -0.726 ns, 1,835 endpoints), and the hold repair stopped the
-# incremental route on a wrapped edge count (GRT-0228). Run through
+# (hold -0.726 ns, 1,835 endpoints). Run through
 # the ORFS run target, in a session of its own: inside the global-route
 # stage, after its antenna repair, -start_incremental stopped with EST-0104.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -21,12 +20,15 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-global_route -start_incremental
-
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
 detailed_placement
-global_route -end_incremental
+
+# The incremental route stopped on a wrapped edge count after this repair
+# (GRT-0228, usage 65535 against 3400, with about 900 cells changed), so the
+# whole design is routed again with the stage's own settings.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
