@@ -33,13 +33,14 @@ ci-early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/ci/early
 
 # ------------------------------------------------------------ sign-off
-# The whole flow from a clean checkout, the command, then the own checks.
-# Every own check runs even when the command fails, and the target fails
-# when any of them does.
-signoff: finish views
+# The whole flow from a clean checkout, the command, then the own checks and
+# the hand-off views. Every own check runs even when the command fails, and
+# the target fails when any of them does.
+signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/dce || status=1; \
 	$(MAKE) -k check-floorplan check-scan check-four-state check-clock check-em check-trunk || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

@@ -45,16 +45,16 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ------------------------------------------------------------ last repairs on the routed database
-# Not in the chain to the GDS yet: the stage has not been run on a routed
-# database, so make finish takes the routed database as it is, and make eco
-# is run by hand.
+# The stage leaves its result as the flow's 5_route.odb, which the finish
+# stage reads.
 $(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ------------------------------------------------------------ final database and GDS
-$(BACKEND_FINAL_GDS): $(BACKEND_ROUTED_ODB) $(BACKEND_FINISH_HOOKS)
+$(BACKEND_FINAL_GDS): $(BACKEND_ECO_ODB) $(BACKEND_FINISH_HOOKS)
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds

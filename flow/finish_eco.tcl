@@ -5,17 +5,48 @@
 # Run by make eco through the ORFS run target, on the routed database with
 # both corners loaded, before the final report. Parasitics are extracted,
 # the fixes are placed between the routed cells, and only the changed nets
-# are routed again.
+# are routed again. Extraction rewrites every wire as one path, which the
+# router then misreads (DRT-1010 on 97 nets in the first trial), so it runs
+# in a session of its own (ECO_STEP extract) and the repair session
+# (ECO_STEP repair) reads its parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_pre_eco.odb 5_route.sdc
 set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 
 # ------------------------------------------------------------ parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_route_eco.spef
-read_spef $results/5_route_eco.spef
+# Extracted as sign-off extracts them: the kit's rules and via resistances,
+# and the typical capacitance scaled by 1.12 at the slow corner and by 0.88
+# at the fast one.
+proc eco_extract {name} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::eco_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  set typical $::env(RESULTS_DIR)/$name.spef
+  write_spef $typical
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/${name}_$corner.spef
+    exec sed "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $typical > $scaled
+    read_spef -corner $corner $scaled
+  }
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+  set_propagated_clock [all_clocks]
+  eco_extract 5_route_eco
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route_eco_$corner.spef
+}
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -27,7 +58,7 @@ if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
   utl::info FLW 962 "ECO: no setup or hold miss on extracted parasitics, no edit"
   orfs_write_db $results/5_route.odb
   orfs_write_sdc $results/5_route.sdc
-  return
+  exit
 }
 
 remove_fillers
@@ -103,23 +134,122 @@ foreach net [$block getNets] {
 utl::info FLW 961 "ECO: [dict size $moved_cells] new, moved or resized cells, $rerouted nets to route again"
 global_route -end_incremental
 
+# ------------------------------------------------------------ wires the router cannot read
+# A wire that decodes with a diagonal step, or that ends on a short jog
+# before a pin in one path (which the router reads as one diagonal), loses
+# its wire and is routed again with the changed nets.
+proc eco_wire_orthogonal {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points [dict create]
+  set last ""
+  set before ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} { return 1 }
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set last ""
+      set before ""
+    } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set id [$decoder getJunctionValue]
+      set last [expr {[dict exists $points $id] ? [dict get $points $id] : ""}]
+      set before ""
+    } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set before ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      foreach earlier [list $last [expr {$op == $odb::dbWireDecoder_POINT_EXT ? $before : ""}]] {
+        if {$earlier ne "" && [lindex $point 0] != [lindex $earlier 0] && [lindex $point 1] != [lindex $earlier 1]} {
+          return 0
+        }
+      }
+      dict set points [$decoder getJunctionId] $point
+      set before $last
+      set last $point
+    }
+  }
+}
+set diagonal 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [eco_wire_orthogonal $wire]} continue
+  odb::dbWire_destroy $wire
+  incr diagonal
+}
+utl::info FLW 963 "ECO: $diagonal more nets with a diagonal step in their wire to route again"
+orfs_write_db $results/5_4_eco_placed.odb
+
 # ------------------------------------------------------------ route the changed nets
+# Antenna repair comes after the route: run on the routed wires before it,
+# it put jumpers in 96 nets that the router then could not read. A pin that
+# the router finds without access (DRT-1231), or a wire it cannot read
+# (DRT-1010), loses its net's wire and the route is started again.
+proc eco_net_of {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  return NULL
+}
+proc eco_pin_net {name} {
+  set block [ord::get_db_block]
+  set cut [string last / $name]
+  foreach candidate [list [string range $name 0 [expr {$cut - 1}]] [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]]] {
+    set inst [$block findInst $candidate]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc eco_route {args} {
+  set log $::env(LOG_DIR)/5_4_eco_route.log
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {tee -file $log [list detailed_route {*}$args]} error]} { return }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach line [split $text \n] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+        set net [eco_net_of $name]
+      } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
+        set net [eco_pin_net $name]
+      } else {
+        continue
+      }
+      if {$net eq "NULL"} { utl::error FLW 966 "ECO: no net for the router's message: $line" }
+      dict set nets [$net getName] $net
+    }
+    if {[dict size $nets] == 0} { utl::error FLW 967 "ECO: detailed route failed: $error" }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::warn FLW 968 "ECO: route attempt $attempt stopped on [dict size $nets] nets, their wires removed"
+  }
+  utl::error FLW 969 "ECO: detailed route stopped three times"
+}
+
 # Ten passes, since the tail passes of the first route took 4 to 8 minutes
 # each; the router also works on the markers that the first route left.
-repair_antennas -iterations 3
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $results/maze_eco.log \
+eco_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $results/maze_eco.log \
   -droute_end_iter 10 -verbose 1
 if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  repair_antennas -iterations 1
+  eco_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  check_antennas
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
 orfs_write_db $results/5_route.odb
 orfs_write_sdc $results/5_route.sdc
+
+# ------------------------------------------------------------ result on extracted parasitics
+eco_extract 5_route_eco_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
