@@ -20,51 +20,69 @@ BIST and host logic.
 
 ## Status
 
-The design is **not signed off**. The current RTL has been taken through
-the flow to a routed database and GDS (backend-05-pass), and the first full
-`signoff run signoff/dce.toml --record` has been run on them (signoff-01). Every
-check but the kit's DRC deck finished; DRC was still running after an
-hour when the session had to end, so the run has no verdict line and
-wrote no `runs/signoff.csv`. Function, gate-level simulation,
-equivalence, crossings, placement, macros, grid, power and the constraint
-checks pass; timing, electrical, clocks, routing, antenna and IR miss, and
-each miss stands in `signoff/pending` with its figure, own checks' misses
-under keys without a colon. runs/signoff-01.rst gives the tool's lines, the
-diagnosis and the fixes that follow.
+The design is **not signed off**. The figures below are those of
+signoff-01, the first full `signoff run signoff/dce.toml --record`, on the
+routed database of backend-05-pass. Every check but the kit's DRC deck
+finished there; DRC was still running after an hour when that session
+ended, so signoff-01 has no verdict line and wrote no `runs/signoff.csv`.
+Function, gate-level simulation, equivalence, crossings, placement, macros,
+grid, power and the constraint checks pass; timing, electrical, clocks,
+routing, antenna and IR miss, and each miss stands in `signoff/pending`
+with its figure, own checks' misses under keys without a colon.
+runs/signoff-01.rst gives the tool's lines and the diagnosis.
 
-- Function: `signoff run --only lock,design,bench,coverage,mutants` passes
-  (ten bench runs, coverage 100% of lines and 98.6% of branches, mutants 29
-  of 30 and 18 of 20). The bench measures 33 cycles a sector on the direct
-  path and a latency of 7 cycles.
-- Three mutants survive the bench and still need better tests: 16
-  (`u_peer_ingress.acc_xor` stuck at 1 in the logic of
-  `u_stripe_bank1.read_en`, rtl/dce_stripe_bank.sv line 51), 92
-  (`u_sweep.flush` stuck at 1 in the logic of `u_release.chunk_inflight`,
-  rtl/dce_release.sv line 381) and 98 (`u_apb_bridge.bus_valid` stuck at 1
-  in the logic of `u_regs.bus_error`, rtl/dce_regs.sv line 443), from the
-  mutants check of signoff-01.
+The fixes that followed (runs/backend-06-closure.rst) are committed and
+are being built by `make signoff` in a clean clone (signoff-02, see
+runs/signoff-02.rst):
+
+- The flow's wire and via parasitics are fitted to sign-off's extraction
+  (flow/parasitics.tcl). With the platform's values the flow read -0.081 ns
+  at global route where sign-off read -2.470 ns.
+- The power grid has 4 um feed pairs on TopMetal1 between the main pairs
+  and near the core edges, and wider, denser Metal5 straps over the SRAMs,
+  for the Metal1 and Metal5 EM misses and the IR drop at the west end.
+- The APB clock mux takes its test clock from the clk net whose arrival
+  matches the mean register arrival (flow/cts_test_clock.tcl), for the
+  shift-mode port skew and hold misses.
+- The ECO stage (flow/finish_eco.tcl) is in the chain to the GDS. It
+  extracts the routed database as sign-off does, repairs slew, load, setup
+  and hold, and routes again only the changed nets.
+
+Other state:
+
+- Function: `signoff run --only lock,design,bench,coverage,mutants` passed
+  in signoff-01 (ten bench runs, coverage 100% of lines and 98.6% of
+  branches, mutants 29 of 30 and 18 of 20). The bench measures 33 cycles a
+  sector on the direct path and a latency of 7 cycles.
+- Two of the three mutants that survived signoff-01 are now caught: 98
+  (`u_apb_bridge.bus_valid` stuck at 1 in the logic of `u_regs.bus_error`)
+  by a BITMAP_DATA_HI write raced against an arriving host sector in
+  `test=regs`, and 92 (`u_sweep.flush` stuck at 1 in the logic of
+  `u_release.chunk_inflight`) by a check of the chunk interlock in
+  `test=host`. The mutants check after these tests gave 29 of 30 (all) and
+  20 of 20 (control). Mutant 92 showed that the specification did not
+  describe the interlock on a chunk's eighth sector; sections 1.4, 1.6, 5.1
+  and the new 5.3 of the specification and section 4.1 of the interface
+  now do.
+- Mutant 16 (`u_peer_ingress.acc_xor` stuck at 1 in the logic of
+  `u_stripe_bank1.read_en`, rtl/dce_stripe_bank.sv line 51) still
+  survives. By reading the RTL it only adds port-A reads of the bank 1
+  macros whose data no user samples (the read address is loaded every
+  cycle, port A never writes, and every user of `rd_data` samples it three
+  cycles after its own read). That argument is a reading, not a proof.
+- Not checked: the specification's section 5.2 says a rebuilt sector takes
+  the same stages as a direct one; by reading the RTL a rebuilt sector may
+  take one cycle more. This was not simulated.
 - CI (`make test`) passed in a clean clone of commit `bf5982f` in about 23
-  minutes (no file that CI uses has changed since): the function checks,
-  the own tests, placement, the floorplan and scan check, and `signoff run
-  --early` (lock, sdc, constrained, exceptions).
+  minutes. The flow changes since then alter the placement that CI builds;
+  `make check-floorplan` and `signoff run --early` passed on the placement
+  of the release clone, but `make test` has not been rerun in a clean clone.
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
 - RTL freeze: the RTL was frozen at commit `2d40cf5`, the last change to
   `rtl/`, once the first full pass had been made on it ("Troutdale-DCE
   Specification", section 15.1). A later RTL change needs a reason from a
   report, a review or a failing test.
-- Back end of this pass (runs/backend-04-clock.rst,
-  runs/backend-05-pass.rst): the clock tree is built with the Metal5 clock
-  wire estimate, loads over the fanout limit are split, and a timed leaf
-  balance narrows the spread; detailed routing is bounded at 20 passes.
-  The ECO stage on the routed database (`make eco`) exists but has not been
-  run, so `make finish` takes the routed database as it is. The finish
-  stage renames nets that share a cell's name before the final netlist is
-  written (flow/finish_names.tcl).
-- The build that signoff-01 judged was made stage by stage with the flow's
-  ORFS commands in a second build variant, then put in place of the first,
-  not by one `make signoff` from a clean checkout; `make signoff` runs the
-  same stages and has not been run end to end.
 
 ## Targets and results
 
@@ -102,9 +120,9 @@ global-route parasitics, not on an extracted layout.
 |---|---|
 | `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the own tests (CRC, signature polynomials, BIST fault detection, APB crossing under resets, reference model), synthesis, floorplan and placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes); `make model-mutant` shows each faulty variant caught |
-| `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` (last repairs on the routed database) is a stage of its own, not yet run |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` makes the last repairs on the routed database on extracted parasitics |
 | `make views` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/dce.toml --record` and the own checks |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/dce.toml --record`, the own checks and the hand-off views |
 | `make check-scan check-four-state check-clock check-em check-trunk` | the own checks on the final database |
 
 The tools needed are those installed on the build machine: the `signoff`
