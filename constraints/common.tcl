@@ -124,3 +124,15 @@ set response_held [registers_named {
 }]
 set_max_delay 8.0 -ignore_clock_latency -from $response_held -to [get_clocks pclk]
 set_false_path -hold -from $response_held -to [get_clocks pclk]
+
+# ------------------------------------------------------------ BIST signature compare
+# macro_fail loads the compare of the signatures only in the compare state,
+# which follows eight drain cycles after the last March read. The last read
+# reaches its signature four cycles after it is issued, so no signature
+# changes in the cycle before the load. The BIST fault bench checks that at
+# every load (test-bist-fault), and the check fails with a one-cycle drain
+# (test-bist-compare-negative). The path gets two cycles.
+set bist_signatures [registers_named {*u_collar.signature*}]
+set bist_results    [registers_named {u_mbist.macro_fail*}]
+set_multicycle_path -setup 2 -from $bist_signatures -to $bist_results
+set_multicycle_path -hold  1 -from $bist_signatures -to $bist_results

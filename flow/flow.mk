@@ -47,7 +47,7 @@ FORCE:
 # ------------------------------------------------------------ constraints
 # The flow times every mode at once: bist_mode and test_se stay free, so the
 # BIST muxes are timed and the shift paths get hold repair.
-$(FLOW_OUT)/dce_flow.sdc: $(FLOW_SDC)
+$(FLOW_OUT)/dce_flow.sdc: $(FLOW_SDC) constraints/common.tcl
 	mkdir -p $(@D)
 	printf 'source %s\nunset_case_analysis [get_ports bist_mode]\nunset_case_analysis [get_ports test_se]\n' \
 	  $(CURDIR)/$< > $@

@@ -26,7 +26,7 @@ coupling_bitmap1 +fault_path=$(shell printf '$(MBIST_BITMAP)' 1) +fault_kind=cou
 endef
 export MBIST_CASES
 
-.PHONY: test-crc test-primitive test-bist-fault test-apb
+.PHONY: test-crc test-primitive test-bist-fault test-bist-compare-negative test-apb
 
 # ------------------------------------------------------------ guard CRC
 test-crc:
@@ -55,6 +55,21 @@ test-bist-fault:
 	    echo "$$name: $$result"; \
 	    grep -q '^BIST FAULT TEST PASS' $(PERIPH_BUILD)/mbist/$$name.log || exit 1; \
 	done
+
+# ------------------------------------------------------------ signature compare timing, bad input
+# With a one-cycle drain the signatures still change just before macro_fail
+# loads the compare, and the bench's check of the two-cycle path must fail.
+MBIST_SHORT_DRAIN := $(PERIPH_BUILD)/mbist-short-drain
+
+test-bist-compare-negative:
+	mkdir -p $(MBIST_SHORT_DRAIN)
+	sed "s/DRAIN_CYCLES = 4'd8;/DRAIN_CYCLES = 4'd1;/" rtl/dce_mbist.sv > $(MBIST_SHORT_DRAIN)/dce_mbist.sv
+	grep -q "DRAIN_CYCLES = 4'd1;" $(MBIST_SHORT_DRAIN)/dce_mbist.sv
+	$(PERIPH_IVERILOG) -I tests/mbist -o $(MBIST_SHORT_DRAIN)/sim -s mbist_fault_tb \
+	    $(filter-out rtl/dce_mbist.sv,$(MBIST_TEST_RTL)) $(MBIST_SHORT_DRAIN)/dce_mbist.sv $(MBIST_TEST_TB) \
+	    $(PERIPH_CELLS)/sg13g2_stdcell.v $(PERIPH_CELLS)/sg13g2_udp.v 2> $(MBIST_SHORT_DRAIN)/compile.log
+	vvp -n $(MBIST_SHORT_DRAIN)/sim +expect_fail=0 > $(MBIST_SHORT_DRAIN)/sim.log || true
+	grep -m1 '^FAIL signature changed' $(MBIST_SHORT_DRAIN)/sim.log
 
 # ------------------------------------------------------------ APB crossing under resets
 APB_TEST_SRC := rtl/dce_pkg.sv rtl/dce_mbist_pkg.sv rtl/dce_clock_gate.sv rtl/dce_clock_mux.sv rtl/dce_sync.sv \

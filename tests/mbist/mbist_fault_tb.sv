@@ -119,6 +119,26 @@ module mbist_fault_tb;
     end
   end
 
+  // ------------------------------------------------------------ signature compare timing
+  // The timing constraints give the path from the signature registers to
+  // macro_fail two cycles. That holds only if no signature changes in the
+  // cycle before macro_fail loads the compare.
+  logic [11:0][31:0] narrow_before;
+  logic [1:0][63:0]  wide_before;
+  int                compare_loads;
+
+  always @(posedge clk) begin
+    if (rst_n && ready && u_mbist.state == u_mbist.STATE_COMPARE) begin
+      compare_loads <= compare_loads + 1;
+      if (signature_narrow !== narrow_before || signature_wide !== wide_before) begin
+        $display("FAIL signature changed in the cycle before macro_fail loaded the compare");
+        errors++;
+      end
+    end
+    narrow_before <= signature_narrow;
+    wide_before   <= signature_wide;
+  end
+
   // ------------------------------------------------------------ one BIST run
   task automatic run_bist(input int run);
     int cycles;
@@ -179,8 +199,9 @@ module mbist_fault_tb;
 
   // ------------------------------------------------------------ sequence
   initial begin
-    errors    = 0;
-    events    = 0;
+    errors        = 0;
+    compare_loads = 0;
+    events        = 0;
     op_cycles = 0;
     start     = 1'b0;
     ready     = 1'b0;
@@ -226,6 +247,11 @@ module mbist_fault_tb;
     repeat (3) @(negedge clk);
     if (running || done || mbist.enable) begin
       $display("FAIL abort: running %b done %b enable %b", running, done, mbist.enable);
+      errors++;
+    end
+
+    if (compare_loads != 2) begin
+      $display("FAIL macro_fail loaded the compare %0d times, expected 2", compare_loads);
       errors++;
     end
 
