@@ -661,7 +661,7 @@ registers, ``stat_bist_done`` and ``stat_bist_fail``.
 
 The fail bits load the compare only in the compare cycle. The last read
 reaches its signature four cycles after it is issued, and the drain lasts
-eight, so the signatures are held for at least three cycles before the
+eight, so the signatures are held for four cycles before the
 load. The timing constraints therefore give the path from the signature
 registers to the fail bits two cycles, and the BIST fault bench checks at
 every load that no signature changed in the cycle before.
