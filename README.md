@@ -46,7 +46,16 @@ runs/signoff-02.rst):
   shift-mode port skew and hold misses.
 - The ECO stage (flow/finish_eco.tcl) is in the chain to the GDS. It
   extracts the routed database as sign-off does, repairs slew, load, setup
-  and hold, and routes again only the changed nets.
+  and hold, and routes again only the changed nets. On signoff-01's routed
+  database it took setup from -2.470 to -1.811 ns (TNS -63.4 to -10.3) and
+  hold from -0.164 ns to +0.007 ns, on its own extraction after the route.
+- The paths from the BIST signature registers to `u_mbist.macro_fail`,
+  signoff-01's worst, get two cycles (constraints/common.tcl): the fail bits
+  load the compare eight drain cycles after the last March read. The BIST
+  fault bench checks at every load that no signature changed in the cycle
+  before, and `make test-bist-compare-negative` shows that check failing
+  with a one-cycle drain. The release build's stages before sign-off ran
+  with the constraints of before this change (see signoff-02).
 
 Other state:
 
@@ -118,7 +127,7 @@ global-route parasitics, not on an extracted layout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the own tests (CRC, signature polynomials, BIST fault detection, APB crossing under resets, reference model), synthesis, floorplan and placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the own tests (CRC, signature polynomials, BIST fault detection and its signature compare timing, APB crossing under resets, reference model), synthesis, floorplan and placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes); `make model-mutant` shows each faulty variant caught |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` makes the last repairs on the routed database on extracted parasitics |
 | `make views` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode |
