@@ -6,7 +6,7 @@ IR drop at 1.956% and EM over the limit on the Metal1 rails and the SRAM
 straps, and the APB registers 2.32 ns late in shift. This record covers the
 changes made for them and the trials that decided them. The release build
 that followed (``make signoff`` in a clean clone) is recorded in
-signoff-02.rst.
+signoff-03.rst.
 
 Flow parasitics
 ---------------

@@ -1,4 +1,4 @@
-signoff-02: make signoff from a clean clone
+signoff-03: make signoff from a clean clone
 ===========================================
 
 The release build ran in a fresh clone of the repository with an empty

@@ -32,8 +32,8 @@ with its figure, own checks' misses under keys without a colon.
 runs/signoff-01.rst gives the tool's lines and the diagnosis.
 
 The fixes that followed (runs/backend-06-closure.rst) are committed and
-are being built by `make signoff` in a clean clone (signoff-02, see
-runs/signoff-02.rst):
+are being built by `make signoff` in a clean clone (signoff-03, see
+runs/signoff-03.rst):
 
 - The flow's wire and via parasitics are fitted to sign-off's extraction
   (flow/parasitics.tcl). With the platform's values the flow read -0.081 ns
@@ -55,7 +55,7 @@ runs/signoff-02.rst):
   fault bench checks at every load that no signature changed in the cycle
   before, and `make test-bist-compare-negative` shows that check failing
   with a one-cycle drain. The release build's stages before sign-off ran
-  with the constraints of before this change (see signoff-02).
+  with the constraints of before this change (see signoff-03).
 
 Other state:
 
