@@ -88,20 +88,12 @@ foreach net [$block getNets] {
   dict set ::eco_nets [$net getName] [eco_net_key $net]
 }
 
-# The layers and the trunk rule of the global-route stage, and the clock
-# tree left as built: in the first trial on signoff-01's database the
-# rerouted clock nets of resized registers came out partly routed (sign-off
-# found 23 clock nets with no or partial parasitics).
+# The layers and the trunk rule of the global-route stage. Without them,
+# in the trial on signoff-01's database (signoff-02), rerouted clock nets
+# left the clock layers and sign-off found 23 of them open and about 2,700
+# spacing errors. Holding the clock nets and their loads as dont-touch
+# stopped repair_design with RSZ-3006, so it is not done.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend held $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend held [$iterm getInst] }
-  }
-}
-foreach object $held { $object setDoNotTouch 1 }
 global_route -start_incremental
 
 # ------------------------------------------------------------ slew, load, setup and hold
@@ -120,7 +112,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach object $held { $object setDoNotTouch 0 }
 check_placement -verbose
 
 # Nets whose pins changed, or whose cells moved or changed, are routed again
