@@ -12,3 +12,5 @@ backend-05-cts,fb13369,clock tree,0.042,0.000,0.037,,,1014660,52101
 backend-05-grt,fb13369,global route,-0.081,-0.423,-0.094,0,,1036010,53553
 backend-05-drt,bf5982f,detailed route,,,,,39,1042330,54115
 signoff-01,c4f35af,sign-off (full run),-2.470,-61.91,-2.131,,5,1042330,54115
+signoff-02,8e9bca0,sign-off on signoff-01 layout after ECO (DRC unfinished),-1.069,-7.72,-2.206,,,,
+signoff-03-grt,0cda464,global route after repair (clean clone),-2.328,-76.63,-0.739,0,,,
