@@ -31,3 +31,9 @@ estimates. The repair at global route reached -0.951 ns before the whole
 design was routed again, and the new routes put back slew misses of up to
 4.4 ns (199 pins), most on BIST address and signature wires; those are left
 to the ECO stage.
+
+Detailed route ran its 20 passes to 29 markers; the stock antenna repair
+then started a second route, which ended its 20 passes at 45 markers. That
+was the state when the session's time ran out: the ECO stage, the final
+database, the sign-off run and the own checks of this build have not run,
+so signoff-03 has no sign-off figures.

@@ -31,9 +31,17 @@ routing, antenna and IR miss, and each miss stands in `signoff/pending`
 with its figure, own checks' misses under keys without a colon.
 runs/signoff-01.rst gives the tool's lines and the diagnosis.
 
-The fixes that followed (runs/backend-06-closure.rst) are committed and
-are being built by `make signoff` in a clean clone (signoff-03, see
-runs/signoff-03.rst):
+The fixes that followed (runs/backend-06-closure.rst) are committed. Their
+build by `make signoff` in a clean clone (signoff-03, runs/signoff-03.rst)
+reached a second detailed route before the session ended, so it has no
+sign-off figures yet. signoff-02 (runs/signoff-02.rst) ran the sign-off on
+signoff-01's layout after the ECO stage: setup -1.069 ns (from -2.470),
+func hold -0.034 ns (from -0.164), but the ECO left 23 clock nets open and
+about 2,700 spacing errors, since its session routed clock nets without
+the route stage's layer settings; that is fixed in flow/finish_eco.tcl but
+not yet routed. Its DRC had not finished when this was written. The
+figures in `signoff/pending` and in the table below remain signoff-01's.
+The fixes are:
 
 - The flow's wire and via parasitics are fitted to sign-off's extraction
   (flow/parasitics.tcl). With the platform's values the flow read -0.081 ns
@@ -82,10 +90,9 @@ Other state:
 - Not checked: the specification's section 5.2 says a rebuilt sector takes
   the same stages as a direct one; by reading the RTL a rebuilt sector may
   take one cycle more. This was not simulated.
-- CI (`make test`) passed in a clean clone of commit `bf5982f` in about 23
-  minutes. The flow changes since then alter the placement that CI builds;
-  `make check-floorplan` and `signoff run --early` passed on the placement
-  of the release clone, but `make test` has not been rerun in a clean clone.
+- CI (`.ci/run`, `make test`) passed in a clean clone of commit `afdbedd`
+  with an empty HOME in 19 minutes 46 seconds; later commits change only
+  the ECO script, documents and records.
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
 - RTL freeze: the RTL was frozen at commit `2d40cf5`, the last change to
