@@ -41,3 +41,10 @@ placement, grid, corners, macros, gatesim (20 of 20), exceptions,
 constrained, sdc, power, rtl, mutants (survivor 16 only). Fail or open:
 parasitics (the 23 open nets), antenna, electrical, slack, clocks,
 routing, ir, lvs; drc not finished.
+
+At 12:32 the DRC check had finished its main, front-end, well and three of
+its extra decks; two extra decks (``extra0.drc`` and ``extra4.drc`` in the
+run's drc folder) were still running after 2 hours 20 minutes each, single
+threaded. The session ended before the run wrote its verdict, so
+signoff-02 wrote no ``runs/signoff.csv``. Giving those decks their own
+early start, or more threads, is the next step for a complete run.
