@@ -157,18 +157,22 @@ module dce_release
 
   assign retire = (request & grant) | stale_retire;
 
-  // The reorder queue has no other reader, so a direct sector reads its
-  // first beat in the cycle of its grant.
-  assign first_issue = request & grant & head_direct & ~seq_active & credit;
+  // A sector reads its first beat in the cycle of its grant: a direct sector
+  // from the reorder queue, which has no other reader, and a rebuilt sector
+  // from its stripe bank, whose port A the release read always wins.
+  assign first_issue = request & grant & ~seq_active & credit;
 
   // ------------------------------------------------------------ slot reads
   always_comb begin
     reorder_rd = 1'b0;
     bank_rd    = 2'b00;
     rd_addr    = seq_base + RAM_ADDR_BITS'(seq_beat);
-    if (first_issue) begin
+    if (first_issue & head_direct) begin
       reorder_rd = 1'b1;
       rd_addr    = head_reorder_base;
+    end else if (first_issue) begin
+      bank_rd    = head_high ? 2'b10 : 2'b01;
+      rd_addr    = head_stripe_base;
     end else if (seq_issue) begin
       reorder_rd = seq_target[0];
       bank_rd    = seq_target[2:1];
