@@ -286,9 +286,12 @@ exist yet.
 The results below are those of signoff-04 in the run records, the first
 full sign-off run to reach its verdict, and of the own checks on the same
 layout. The bench runs named here passed there on the RTL and, under
-``gatesim``, on the synthesised and the final netlist; the new run
-``test=latency`` fails (a rebuilt sector takes 12 cycles against 11). The protocol models were not run again
-for this table.
+``gatesim``, on the synthesised and the final netlist. The protocol models
+were not run again for this table. The run ``test=latency``, new in
+signoff-04, failed there (a rebuilt sector took 12 cycles against 11); after
+the RTL change of commit ``5c4e1d1`` all eleven runs pass on the RTL
+(``signoff run --only design,bench,coverage,mutants`` on that commit), and
+the netlists of signoff-04 predate that change.
 
 .. list-table::
    :header-rows: 1

@@ -396,7 +396,10 @@ sector on the RTL.
 
 A rebuilt sector takes the same stages from the last peer's last beat, plus
 the stages of the accumulate pipeline (read, XOR and write) and the
-completion register before the entry is ready. A host sector goes to the
+completion register before the entry is ready, 11 cycles in all. Its first
+stripe bank read is issued in the cycle of its grant, like a direct
+sector's reorder read. The release read takes port A of the bank before an
+accumulate read, which waits one cycle. A host sector goes to the
 spare after the host transport and the table check (section 6.3) and needs no
 macro.
 
@@ -1013,9 +1016,7 @@ the cases they cover in "Troutdale-DCE Design Review".
 The latency run lets one sector in at a time, with the spare stream idle,
 and holds each direct sector to the seven stages of section 5.1 and each
 rebuilt sector, from its last peer's last beat, to those stages plus the
-accumulate and completion stages of section 5.2 (11 cycles). The RTL gives
-12 cycles for a rebuilt sector, so this run fails and is listed as a miss
-until the RTL or section 5.2 is corrected.
+accumulate and completion stages of section 5.2 (11 cycles).
 
 The workload run prints the figures that the sign-off holds to this
 specification: ``direct_cycles_per_sector`` (at most 33.0) and
@@ -1050,7 +1051,10 @@ Target                       Check
 15.1 RTL freeze
 ---------------
 
-The RTL was frozen at commit ``2d40cf5``, the last change to ``rtl/``,
-once the first full pass through the back end had been made on it. A later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+The RTL was first frozen at commit ``2d40cf5``, once the first full pass
+through the back end had been made on it. One change followed, with its
+reason in the commit: ``5c4e1d1`` issues a rebuilt sector's first stripe
+bank read in the cycle of its grant, as a direct sector's reorder read is,
+after ``test=latency`` measured 12 cycles against the 11 of section 5.2.
+The RTL is frozen at ``5c4e1d1``. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

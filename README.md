@@ -48,11 +48,10 @@ Most of signoff-04's misses come from the ECO stage (runs/backend-07-eco.rst):
 Other results of the run: shift-mode port skew now passes and shift hold
 went from -2.131 to -0.452 ns (the test clock change), static drop went
 from 1.956% to 1.628% on VSS and VDD passes (the grid change). The new
-bench run `test=latency` finds a rebuilt sector 12 cycles from its last
+bench run `test=latency` found a rebuilt sector 12 cycles from its last
 peer beat to the spare stream against the specification's 11 (sections
-5.1 and 5.2); it stays in as a listed miss, and while it fails the
-coverage and mutants checks do not run. Whether the RTL or the
-specification changes is open. The clock balance study of backend-08 is
+5.1 and 5.2); the RTL was changed for it after signoff-04 (commit
+`5c4e1d1`, below). The clock balance study of backend-08 is
 kept on branch `clock-balance`, not merged: it narrows the register spread
 at the tree stage but widens the SRAM advance.
 
@@ -81,13 +80,14 @@ The fixes behind signoff-04's build (runs/backend-06-closure.rst) are:
 
 Other state:
 
-- Function: `signoff run --only lock,design,bench,coverage,mutants` gives
-  SIGNOFF PARTIAL with bench, coverage and mutants open on their pending
-  rows: ten bench runs pass and `test=latency` fails, and the coverage and
-  mutants checks stop on that failing run. Before that run was added,
-  signoff-01 measured 100% of lines and 98.6% of branches. The bench
-  measures 33 cycles a sector on the direct path and a latency of 7 cycles
-  (signoff-04).
+- Function: on commit `5c4e1d1`, `signoff run --only
+  design,bench,coverage,mutants` passes all four: all eleven bench runs
+  pass, coverage passes (90% of lines and of branches required), and the
+  mutants check passes with one survivor (16, below). The bench measures
+  33 cycles a sector on the direct path, a direct latency of 7 cycles and
+  a rebuilt-sector latency of 11. The netlists and layout of signoff-04
+  predate that commit, so its gatesim row stays open until the next
+  sign-off build.
 - Two of the three mutants that survived signoff-01 are now caught: 98
   (`u_apb_bridge.bus_valid` stuck at 1 in the logic of `u_regs.bus_error`)
   by a BITMAP_DATA_HI write raced against an arriving host sector in
@@ -100,8 +100,7 @@ Other state:
   now do.
 - Mutant 16 (`u_peer_ingress.acc_xor` stuck at 1 in the logic of
   `u_stripe_bank1.read_en`, rtl/dce_stripe_bank.sv line 51) still
-  survives (mutants check with `test=latency` left out of the bench list:
-  29 of 30 and 20 of 20). It adds port-A reads of the bank 1 macros whose
+  survives (the mutants check on commit `5c4e1d1`). It adds port-A reads of the bank 1 macros whose
   data no user samples. A diagnostic simulation (not committed) of the
   mutant and the original over all eleven bench runs (about 222,000
   cycles) printed every output each cycle and found no difference, and no cycle read and wrote one address.
@@ -109,20 +108,24 @@ Other state:
   ports, so no test was written; this is simulation, not a proof.
 - Section 5.2 of the specification says a rebuilt sector takes the same
   stages as a direct one plus accumulate and completion (11 cycles from
-  the last peer beat). `test=latency` measures 12 in both stripe banks:
-  the stripe bank's read is issued one edge after the grant, while a
-  direct sector's read goes in the grant cycle. It is a listed miss until
-  the RTL or the specification is corrected.
+  the last peer beat). `test=latency` measured 12 in both stripe banks,
+  because the stripe bank's read was issued one edge after the grant while
+  a direct sector's read goes in the grant cycle. Commit `5c4e1d1` issues
+  the first stripe bank read in the grant cycle (the release read already
+  took the bank's port A before an accumulate read), and the run passes
+  with 11.
 - CI (`.ci/run`, `make test`) passed in a clean clone of commit `49f0241`
   with an empty HOME in 19 minutes 38 seconds, its function step at
   SIGNOFF PARTIAL with bench, coverage and mutants open on their pending
   rows.
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
-- RTL freeze: the RTL was frozen at commit `2d40cf5`, the last change to
-  `rtl/`, once the first full pass had been made on it ("Troutdale-DCE
-  Specification", section 15.1). A later RTL change needs a reason from a
-  report, a review or a failing test.
+- RTL freeze: the RTL was first frozen at commit `2d40cf5`, once the first
+  full pass had been made on it. The one change since, commit `5c4e1d1`,
+  has its reason in the commit (the failing `test=latency`). The RTL is
+  frozen at `5c4e1d1` ("Troutdale-DCE Specification", section 15.1); a
+  later RTL change needs a reason from a report, a review or a failing
+  test.
 
 ## Targets and results
 
@@ -142,7 +145,7 @@ global-route parasitics, not on an extracted layout.
 | Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 56.7% in the final database | backend-05-pass |
 | Direct throughput | 33 cycles a sector | 33 | signoff-04 (bench `test=workload`) |
 | Direct latency | at most 8 cycles | 7 | signoff-04 (bench `test=workload`) |
-| Function | bench, coverage 90%, mutants | 10 runs pass on RTL and both netlists; `test=latency` fails (rebuilt sector 12 cycles against 11); coverage and mutants not measured while it fails (signoff-01: 100% lines, 98.6% branches, mutants 29/30, 18/20) | signoff-04 |
+| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL (rebuilt-sector latency 11 cycles); coverage 100% of lines, 98.6% of branches; mutants 29 of 30 and 20 of 20; the netlists of signoff-04 predate the RTL change | commit 5c4e1d1 (`signoff run --only design,bench,coverage,mutants`); signoff-04 |
 | Setup, every mode, slow | no violation | -2.937 ns in func and bist (411 endpoints, TNS -221.3 ns, through the ECO's fanout buffers); shift passes | signoff-04 |
 | Hold, slow and fast | no violation | -0.094 ns at slow in func and bist (10 endpoints); -0.452 ns at slow in shift (2 endpoints) | signoff-04 |
 | Clock insertion delay | at most 3.0 ns | 2.750 ns at slow (extracted, 36 clock nets open) | signoff-04, `make check-clock` |
