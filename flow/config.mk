@@ -102,8 +102,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # pass takes 4 to 8 minutes for a few dozen fewer (136 after 13 passes,
 # mostly signal wires against the supply grid's vias on Metal3 and Metal4).
 # It stops after 20 passes, and what remains is listed.
+# One antenna round follows, since each round runs the router's 20 passes
+# again (about 25 minutes). The few violations after it (5 of 110 in the
+# release build) go to the ECO stage's antenna round.
 export DETAILED_ROUTE_END_ITERATION  = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 
 # ------------------------------------------------------------ finishing
