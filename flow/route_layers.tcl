@@ -23,3 +23,28 @@ foreach layer [[ord::get_db_tech] getLayers] {
   set rule [$trunk_rule getLayerRule $layer]
   if {$rule ne "NULL"} { $rule setSpacing [$layer getSpacing] }
 }
+
+# ------------------------------------------------------------ heap underflow on trunk nets
+# The global router can stop with GRT-0183 (heap underflow in its 3D maze
+# routing) on a clock net that carries the trunk rule, after congestion has
+# made it give up the rule on other nets (GRT-0273). That net loses the rule
+# and the route starts again, at most five times. The nets are logged here,
+# and the trunk width check lists them.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    set log [file join $::env(LOG_DIR) global_route_attempt.log]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+      if {![catch {tee -file $log [list ::global_route_stock {*}$args]} error]} { return }
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      if {![regexp {GRT-0183\] Net (\S+):} $text -> name]} { error $error }
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} { error $error }
+      $net setNonDefaultRule NULL
+      utl::warn FLW 975 "global route stopped on $name (GRT-0183), its trunk rule removed, attempt [expr {$attempt + 1}]"
+    }
+    error "global route stopped on five trunk nets"
+  }
+}
