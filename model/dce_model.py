@@ -178,6 +178,14 @@ class Scenario:
             return chunk in self.preset_list
         return False
 
+    def first_offset(self):
+        # Sector words start at the first chunk that is not preset, so that
+        # a window reaching the upper bitmap macro stays small in the case files.
+        for chunk in range(self.chunks):
+            if not self.preset(chunk):
+                return chunk * SECTORS_PER_CHUNK
+        return self.chunks * SECTORS_PER_CHUNK
+
 
 def rebuild_faults(pattern, peers):
     faults = {}
@@ -309,6 +317,12 @@ def scenario_list():
         saturate[offset] = (SRC_READ_ERROR, PEER_READ_ERROR, 0)
     scenarios.append(Scenario("saturate", 0x0000_000F_0000, 6, peers=2, app_tag=0x3C3C,
                               faults=saturate))
+
+    # last chunk of the lower bitmap macro and first of the upper one
+    scenarios.append(Scenario("halves", 0x0000_0010_0000, 32769, peers=3, app_tag=0x8001,
+                              preset_mode=1, preset_list=[32767, 32768],
+                              faults={262141: (SRC_READ_ERROR, PEER_GOOD, 0),
+                                      262147: (SRC_TIMEOUT, PEER_GOOD, 0)}))
     return scenarios
 
 
@@ -438,7 +452,8 @@ def build(seed=7):
     for scenario in scenario_list():
         source_images = {}
         sector_index = len(sector_words)
-        for offset in range(scenario.chunks * SECTORS_PER_CHUNK):
+        first_offset = scenario.first_offset()
+        for offset in range(first_offset, scenario.chunks * SECTORS_PER_CHUNK):
             chunk = offset // SECTORS_PER_CHUNK
             image = IMAGE_ID_NONE
             if not scenario.preset(chunk):
@@ -459,6 +474,7 @@ def build(seed=7):
         words += [counts[k] for k in ("direct", "rebuilt", "unrecoverable", "skipped",
                                       "progress", "sticky")]
         words.append(name_key(scenario.name))
+        words.append(first_offset)
         words += [0] * (SCENARIO_WORDS - len(words))
         scenario_words += words
 

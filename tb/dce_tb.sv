@@ -80,6 +80,7 @@ module dce_tb;
   localparam int SC_LASTSTALE   = 20;
   localparam int SC_MIRROR      = 21;
   localparam int SC_SATURATE    = 22;
+  localparam int SC_HALVES      = 23;
   localparam int SCENARIO_WORDS = 32;
 
   // ------------------------------------------------------------ fault codes of the model
@@ -117,7 +118,7 @@ module dce_tb;
   // ------------------------------------------------------------ sizes
   localparam int BEATS        = 33;
   localparam int MAX_IMAGES   = 4096;
-  localparam int MAX_OFFSETS  = 2048;
+  localparam int MAX_OFFSETS  = 65536 * 8;
   localparam int MAX_HOST     = 4096;
   localparam int STRIPE_SLOTS = 30;
   localparam int BANK_SLOTS   = 15;
@@ -381,6 +382,8 @@ module dce_tb;
   int              win_preset_mode = 0;
   int              win_preset_list [0:3];
   int              sector_index = 0;
+  int              sector_first = 0;
+  int              offsets_used = 0;
   int              expect_index = 0;
   int              expect_count = 0;
   int              expect_of    [0:MAX_OFFSETS-1];
@@ -575,20 +578,41 @@ module dce_tb;
     return offset < longint'(win_sectors);
   endfunction
 
+  // The case files list sectors from the first chunk that is not preset.
+  function automatic logic [31:0] sector_word(input int offset);
+    if (offset < sector_first) begin
+      return 32'(IMAGE_NONE);
+    end
+    return sectors[sector_index + offset - sector_first];
+  endfunction
+
   function automatic int sector_fault(input int offset);
-    return int'(sectors[sector_index + offset][15:12]);
+    return int'(sector_word(offset)[15:12]);
   endfunction
 
   function automatic int sector_peer_fault(input int offset);
-    return int'(sectors[sector_index + offset][19:16]);
+    return int'(sector_word(offset)[19:16]);
   endfunction
 
   function automatic int sector_peer_index(input int offset);
-    return int'(sectors[sector_index + offset][23:20]);
+    return int'(sector_word(offset)[23:20]);
   endfunction
 
   function automatic int sector_image(input int offset);
-    return int'(sectors[sector_index + offset][11:0]);
+    return int'(sector_word(offset)[11:0]);
+  endfunction
+
+  function automatic void clear_offsets(input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      clone_written[i]     = 1'b0;
+      sreq_cycle_of[i]     = -1;
+      src_done_cycle_of[i] = -1;
+      rreq_cycle_of[i]     = -1;
+      rreq_slot_of[i]      = -1;
+      peer_done_cycle_of[i] = -1;
+      spw_cycle_of[i]      = -1;
+      spw_last_cycle_of[i] = -1;
+    end
   endfunction
 
   function automatic void load_scenario(input int scenario);
@@ -605,11 +629,18 @@ module dce_tb;
     for (int i = 0; i < 4; i++) begin
       win_preset_list[i] = int'(scenario_word(scenario, 9 + i));
     end
+    sector_first = int'(scenario_word(scenario, 20));
     win_sectors = win_chunks * 8;
     if (win_sectors > MAX_OFFSETS) begin
       fatal($sformatf("scenario %0d too large for the bench", scenario));
     end
-    for (int i = 0; i < MAX_OFFSETS; i++) begin
+
+    // Only offsets that some window has reached are cleared.
+    if (win_sectors > offsets_used) begin
+      clear_offsets(offsets_used, win_sectors);
+      offsets_used = win_sectors;
+    end
+    for (int i = 0; i < offsets_used; i++) begin
       expect_of[i] = -1;
     end
     for (int i = 0; i < expect_count; i++) begin
@@ -623,16 +654,7 @@ module dce_tb;
 
   // A restart makes the sweep begin again at offset 0.
   function automatic void sweep_restart();
-    for (int i = 0; i < MAX_OFFSETS; i++) begin
-      clone_written[i]     = 1'b0;
-      sreq_cycle_of[i]     = -1;
-      src_done_cycle_of[i] = -1;
-      rreq_cycle_of[i]     = -1;
-      rreq_slot_of[i]      = -1;
-      peer_done_cycle_of[i] = -1;
-      spw_cycle_of[i]      = -1;
-      spw_last_cycle_of[i] = -1;
-    end
+    clear_offsets(0, offsets_used);
     last_sreq_offset  = -1;
     last_clone_offset = -1;
     sreq_image.delete();
@@ -2710,6 +2732,19 @@ module dce_tb;
       if (word !== 64'hFFFF_FFFF_FFFF_FFFF) begin
         fail($sformatf("bitmap word %0d reads %h after the window", index, word));
       end
+    end
+
+    // Chunk 32,767 is the last of bitmap word 511 and chunk 32,768 the first
+    // of word 512, which is bit 0 of the other macro. The sweep skips the
+    // 32,767 chunks below them, reads both words and sets both bits.
+    run_window(SC_HALVES, "chunks on both sides of the bitmap halves");
+    bitmap_read(511, word);
+    if (word !== 64'hFFFF_FFFF_FFFF_FFFF) begin
+      fail($sformatf("bitmap word 511 reads %h after chunk 32767 was cloned", word));
+    end
+    bitmap_read(512, word);
+    if (word !== 64'hFFFF_FFFF_FFFF_FFFF) begin
+      fail($sformatf("bitmap word 512 reads %h after chunk 32768 was cloned", word));
     end
   endtask
 
