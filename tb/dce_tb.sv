@@ -2350,6 +2350,21 @@ module dce_tb;
       fail("stat_error still high after the sticky bits were cleared");
     end
 
+    // The slow spare stream fills the host beat buffer, so the zero padding
+    // after an early host_last waits for space as the data beats do.
+    spw_ready_pct = 20;
+    host_write(lba + 6, HOST_EARLY_LAST);
+    host_write(lba + 7, HOST_EARLY_LAST);
+    host_write(lba + 8, HOST_LATE_LAST);
+    host_write(lba + 9, HOST_GOOD);
+    wait_host_drained(40000);
+    check_host_complete("host framing on a slow spare stream");
+    apb_expect(REG_STATUS, STICKY_MASK, 32'd1 << ERR_FRAME_HOST,
+               "host framing sticky bits on a slow spare stream");
+    apb_expect(REG_CNT_HOST, 32'hFFFF_FFFF, 32'd10, "CNT_HOST after host framing");
+    apb_wr(REG_STATUS, STICKY_MASK);
+    spw_ready_pct = 100;
+
     // a source sector with no request, and peers for idle slots
     inject_orphan_source();
     wait_drive_idle(2000);
