@@ -71,6 +71,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the functional comparison holds shift and test mode off"
 
+# ------------------------------------------------------------ coverage exclusions
+[[coverage.exclude]]
+module = "dce_reset_sync"
+text = ["test_mode ? rst_in_n : stage_last"]
+reason = "the reset bypass is selected only in scan test mode, and every bench run holds test_mode at 0 as in function and BIST; scan is checked on the netlist by make check-scan"
+
+[[coverage.exclude]]
+module = "dce_sram_*"
+text = ["test_mode ? wr_data : dout"]
+reason = "the X-bounding path of the macro capture flops is selected only in scan test mode, and every bench run holds test_mode at 0 as in function and BIST"
+
+[[coverage.exclude]]
+module = "dce_release"
+text = ["head_age != 32'hFFFF_FFFF"]
+reason = "the head age counter saturates only after one entry has waited 2^32 - 1 cycles at the head, over 34 s at 125 MHz, far longer than any bench run"
+
+[[coverage.exclude]]
+module = "dce_sweep"
+text = ["~start & ~window_load"]
+reason = "a bitmap read is granted only while CLONE is 1 and returns 4 cycles later, and a start or a window load in that cycle would need CLONE cleared and a second register write within those 4 cycles; the APB crossing puts at least 20 core cycles between two register writes at 50 MHz"
+
 # ------------------------------------------------------------ power basis
 # The peak window of the workload run keeps only one stripe bank busy in a
 # cycle, so each macro is brought to full activity on top of the simulation:
