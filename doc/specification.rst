@@ -1025,6 +1025,43 @@ ready and the latency measured as in section 5.1, and ``peak_start_ns`` and
 ``peak_end_ns``, the power window of phase 2. Some runs use a pclk period of
 20.13 or 20.17 ns to sweep the phase between the clocks.
 
+Coverage is counted over all runs together. They reach every line and every
+branch of the RTL except the four cases excluded below, 1,378 lines and 549
+branches in all (``signoff run --only design,bench,coverage,mutants`` at
+commit ``b83804a``). The window run clones the two chunks on either side of
+the boundary between the bitmap macros (chunks 32,767 and 32,768, after
+32,767 preset chunks), so that the sweep reads chunk bits from both macros and
+the release sets them in both. The framing run repeats the host framing
+errors with ``spw_ready`` at 20%, so that the zero padding of an early sector
+waits for space in the host beat buffer.
+
+The branches that no run reaches are excluded in ``signoff/dce.toml``, each
+with its reason. They are listed below.
+
+==================  ==========================  ===============================
+Module              Branch                      Reason
+==================  ==========================  ===============================
+``dce_reset_sync``  reset bypass                selected only by ``test_mode``,
+                                                which every run holds at 0, as
+                                                in function and BIST
+``dce_sram_1p``     write data taken by the     X-bounding of section 9.1,
+                    capture flop                selected only by ``test_mode``
+``dce_sram_2p``     as ``dce_sram_1p``          as ``dce_sram_1p``
+``dce_release``     head age held at its        reached after 2^32 - 1 cycles
+                    maximum                     with one entry at the head,
+                                                over 34 s at 125 MHz
+``dce_sweep``       start or window load in     needs ``CLONE`` cleared and a
+                    the cycle a bitmap read     second register write within
+                    returns                     the 4 cycles of the read, and
+                                                the APB crossing spaces
+                                                register writes at least 20
+                                                core cycles apart
+==================  ==========================  ===============================
+
+Scan shift is checked on the netlist by ``make check-scan``, with
+``test_mode`` at 1 and both resets high. Scan capture is not simulated, so no
+simulation checks the X-bounding of the capture flops.
+
 The project's own checks cover what the sign-off command does not measure.
 They are listed below.
 
