@@ -80,12 +80,14 @@ The fixes behind signoff-04's build (runs/backend-06-closure.rst) are:
 
 Other state:
 
-- Function: on commit `5c4e1d1`, `signoff run --only
-  design,bench,coverage,mutants` passes all four: all eleven bench runs
-  pass, coverage passes (90% of lines and of branches required), and the
-  mutants check passes with one survivor (16, below). The bench measures
-  33 cycles a sector on the direct path, a direct latency of 7 cycles and
-  a rebuilt-sector latency of 11. The netlists and layout of signoff-04
+- Function: `signoff run --only lock,design,bench,coverage,mutants`
+  passes all five: all eleven bench runs pass, coverage reaches 100% of
+  lines and of branches (90% required), with four branches excluded and
+  their reasons listed in signoff/dce.toml and section 15 of the
+  specification (scan-only bypasses, a 2^32-cycle counter, one branch no
+  port sequence reaches), and the mutants check passes with one survivor
+  (16, below). The bench measures 33 cycles a sector on the direct path, a
+  direct latency of 7 cycles and a rebuilt-sector latency of 11. The netlists and layout of signoff-04
   predate that commit, so its gatesim row stays open until the next
   sign-off build.
 - Two of the three mutants that survived signoff-01 are now caught: 98
@@ -145,7 +147,7 @@ global-route parasitics, not on an extracted layout.
 | Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 56.7% in the final database | backend-05-pass |
 | Direct throughput | 33 cycles a sector | 33 | signoff-04 (bench `test=workload`) |
 | Direct latency | at most 8 cycles | 7 | signoff-04 (bench `test=workload`) |
-| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL (rebuilt-sector latency 11 cycles); coverage 100% of lines, 98.6% of branches; mutants 29 of 30 and 20 of 20; the netlists of signoff-04 predate the RTL change | commit 5c4e1d1 (`signoff run --only design,bench,coverage,mutants`); signoff-04 |
+| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL (rebuilt-sector latency 11 cycles); coverage 100% of lines and branches, 4 branches excluded with reasons; mutants 29 of 30 and 20 of 20; the netlists of signoff-04 predate the RTL change | `signoff run --only lock,design,bench,coverage,mutants` on main after 8d43e54; signoff-04 |
 | Setup, every mode, slow | no violation | -2.937 ns in func and bist (411 endpoints, TNS -221.3 ns, through the ECO's fanout buffers); shift passes | signoff-04 |
 | Hold, slow and fast | no violation | -0.094 ns at slow in func and bist (10 endpoints); -0.452 ns at slow in shift (2 endpoints) | signoff-04 |
 | Clock insertion delay | at most 3.0 ns | 2.750 ns at slow (extracted, 36 clock nets open) | signoff-04, `make check-clock` |
