@@ -40,7 +40,8 @@ if {[info commands ::global_route_stock] eq ""} {
       set text [read $channel]
       close $channel
       if {![regexp {GRT-0183\] Net (\S+):} $text -> name]} { error $error }
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
       if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} { error $error }
       $net setNonDefaultRule NULL
       utl::warn FLW 975 "global route stopped on $name (GRT-0183), its trunk rule removed, attempt [expr {$attempt + 1}]"
