@@ -29,13 +29,22 @@ finish: $(BACKEND_FINAL_GDS)
 # ------------------------------------------------------------ clock tree
 $(BACKEND_CTS_ODB): $(PLACED_ODB) $(BACKEND_CTS_HOOKS) $(FLOW_OUT)/dce_flow.sdc
 	$(ORFS) clean_cts
+	rm -f $(FLOW_RESULTS)/trunk_rule_dropped.txt
 	$(ORFS) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # ------------------------------------------------------------ global route
+# A global route that stops on a trunk net (GRT-0183) puts it on the list
+# of trunk rules dropped (flow/route_layers.tcl) and runs again; the list
+# belongs to one tree and goes with it.
 $(BACKEND_GRT_ODB): $(BACKEND_CTS_ODB) $(BACKEND_GRT_HOOKS)
 	$(ORFS) clean_route
-	$(ORFS) do-5_1_grt
+	for attempt in 1 2 3 4 5 6; do \
+	  before=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
+	  $(ORFS) do-5_1_grt && break; \
+	  after=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
+	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
+	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 

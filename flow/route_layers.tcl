@@ -27,25 +27,36 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # ------------------------------------------------------------ heap underflow on trunk nets
 # The global router can stop with GRT-0183 (heap underflow in its 3D maze
 # routing) on a clock net that carries the trunk rule, after congestion has
-# made it give up the rule on other nets (GRT-0273). That net loses the rule
-# and the route starts again, at most five times. The nets are logged here,
-# and the trunk width check lists them.
+# made it give up the rule on other nets (GRT-0273), and a second call in
+# the same session stops with GRT-0171. The stopped net is written to a list
+# and the stage fails; flow/backend.mk then runs it again, and the nets on
+# the list lose the rule here first. The trunk width check lists them.
+set dropped_list [file join $::env(RESULTS_DIR) trunk_rule_dropped.txt]
+if {[file exists $dropped_list]} {
+  set channel [open $dropped_list]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 976 "no net $name on the list of trunk rules dropped" }
+    $net setNonDefaultRule NULL
+    utl::warn FLW 977 "trunk rule removed from $name, on which an earlier global route stopped"
+  }
+  close $channel
+}
+
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
     set log [file join $::env(LOG_DIR) global_route_attempt.log]
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-      if {![catch {tee -file $log [list ::global_route_stock {*}$args]} error]} { return }
-      set channel [open $log]
-      set text [read $channel]
+    if {![catch {tee -file $log [list ::global_route_stock {*}$args]} error]} { return }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {[regexp {GRT-0183\] Net (\S+):} $text -> name] && [[ord::get_db_block] findNet $name] ne "NULL"} {
+      set channel [open [file join $::env(RESULTS_DIR) trunk_rule_dropped.txt] a]
+      puts $channel $name
       close $channel
-      if {![regexp {GRT-0183\] Net (\S+):} $text -> name]} { error $error }
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} { error $error }
-      $net setNonDefaultRule NULL
-      utl::warn FLW 975 "global route stopped on $name (GRT-0183), its trunk rule removed, attempt [expr {$attempt + 1}]"
+      utl::warn FLW 975 "global route stopped on $name (GRT-0183); it goes on the list of trunk rules dropped"
     }
-    error "global route stopped on five trunk nets"
+    error $error
   }
 }
