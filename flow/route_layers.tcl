@@ -46,6 +46,12 @@ if {[file exists $dropped_list]} {
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
+    # The overflow left after the extra iterations goes to the detailed
+    # router, so an incremental route that follows (the stock power recovery
+    # after the full route, the ECO) must not stop on it (GRT-0116).
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
     set log [file join $::env(LOG_DIR) global_route_attempt.log]
     if {![catch {tee -file $log [list ::global_route_stock {*}$args]} error]} { return }
     set channel [open $log]
