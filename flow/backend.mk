@@ -14,7 +14,7 @@ BACKEND_FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
 HANDOFF            := build/handoff
 
 BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_test_clock.tcl
-BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_repair.tcl
+BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_global.tcl flow/route_repair.tcl
 BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route
 BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing flow/finish_names.tcl
 
@@ -34,6 +34,11 @@ $(BACKEND_CTS_ODB): $(PLACED_ODB) $(BACKEND_CTS_HOOKS) $(FLOW_OUT)/dce_flow.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # ------------------------------------------------------------ global route
+# The stock step's power recovery and antenna repair are left out: the
+# repair session routes the whole design again and repairs antennas after
+# it, and on the release build of 5c4e1d1, with 8 gcells of overflow left
+# for the detailed router, the stock step's parasitics estimate after its
+# antenna repair found no global route (EST-0005).
 # A global route that stops on a trunk net (GRT-0183) puts it on the list
 # of trunk rules dropped (flow/route_layers.tcl) and runs again; the list
 # belongs to one tree and goes with it.
@@ -41,7 +46,7 @@ $(BACKEND_GRT_ODB): $(BACKEND_CTS_ODB) $(BACKEND_GRT_HOOKS)
 	$(ORFS) clean_route
 	for attempt in 1 2 3 4 5 6; do \
 	  before=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
-	  $(ORFS) do-5_1_grt && break; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt && break; \
 	  after=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
 	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
 	done

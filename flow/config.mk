@@ -83,13 +83,11 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
 
 # ------------------------------------------------------------ global route
 # Layer capacity and the trunk rule are set just before routing, so the
-# placer never sees them. The stock repair at this stage is skipped for
-# flow/route_repair.tcl, run by flow/backend.mk in a session of its own,
-# which repairs slew, load, setup and hold on the global routes and checks
-# antennas again on the nets it changed.
+# placer never sees them. flow/backend.mk routes with flow/route_global.tcl
+# in place of the stock step, then runs flow/route_repair.tcl in a session
+# of its own, which repairs slew, load, setup and hold on the global
+# routes, routes again and repairs antennas.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_HOOKS)/route_layers.tcl
-export SKIP_INCREMENTAL_REPAIR      = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Fifteen extra iterations clear the overflow at these capacities. Any left
 # after them goes to the detailed router, because each further round gives
