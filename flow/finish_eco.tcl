@@ -115,8 +115,7 @@ if {$::env(ECO_STEP) ne "route"} {
   # The layers and the trunk rule of the global-route stage. Without them,
   # in the trial on signoff-01's database (signoff-02), rerouted clock nets
   # left the clock layers and sign-off found 23 of them open and about 2,700
-  # spacing errors. Holding the clock nets and their loads as dont-touch
-  # stopped repair_design with RSZ-3006, so it is not done.
+  # spacing errors.
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
 
@@ -164,40 +163,34 @@ if {$::env(ECO_STEP) ne "route"} {
     }
   }
 
-  # The resizer sees no wire on a net that it makes (EST-0027). The first
-  # round's fanout buffers came out of the route with up to 0.55 pF under a
-  # buf_1, and setup went from -2.301 to -2.937 ns on the release build. A
-  # second round on the first one's extraction therefore makes no new signal
-  # net except hold buffers, which sit beside their loads.
-  if {$::env(ECO_ROUND) == 1} {
-    repair_design -match_cell_footprint
-    repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
-  } else {
-    # Cells on clock nets keep their masters, so that no clock net is routed
-    # again. Resized flops and leaf buffers in a trial of this round left 26
-    # clock nets that the router could not connect (DRT-0206).
-    set frozen 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      foreach iterm [$net getITerms] {
-        [$iterm getInst] setDoNotTouch 1
-        incr frozen
-      }
+  # The resizer sees no wire on a net that it makes (EST-0027). Fanout
+  # buffers from repair_design came out of the route with up to 0.55 pF
+  # under a buf_1, and setup went from -2.301 to -2.937 ns on the release
+  # build (backend-07). Every round therefore makes no new signal net except
+  # hold buffers, which sit beside their loads.
+  # Cells on clock nets keep their masters during the setup repair, so that
+  # the tree keeps the balance it was built with.
+  set frozen 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+      incr frozen
     }
-    if {$frozen == 0} { utl::error FLW 972 "ECO: no clock net found to hold" }
-    utl::info FLW 973 "ECO: $frozen clock pins' cells held"
-    eco_upsize_drivers
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
-      -skip_buffering -skip_gate_cloning -skip_buffer_removal
-
-    # A hold buffer goes on the flop's output net, which a held flop refuses
-    # (RSZ-3009), so the hold is released first
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
-    }
-    repair_timing -hold -hold_margin 0.1 -match_cell_footprint
   }
+  if {$frozen == 0} { utl::error FLW 972 "ECO: no clock net found to hold" }
+  utl::info FLW 973 "ECO: $frozen clock pins' cells held"
+  eco_upsize_drivers
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+  # A hold buffer goes on the flop's output net, which a held flop refuses
+  # (RSZ-3009), so the hold is released first
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
+  }
+  repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 
   # Unchanged cells are locked while the new and resized ones are legalized
   set locked {}
@@ -214,6 +207,13 @@ if {$::env(ECO_STEP) ne "route"} {
   check_placement -verbose
 
   # Nets whose pins changed, or whose cells moved or changed, are routed again
+  # with every net that has a non-default rule. The router reads a routed
+  # wire at the layer's default width and ignores its rule, then writes every
+  # segment of a rule net back at the rule's width. On the release build that
+  # left the trunks half as wide in the router's view as in the layout, made
+  # their Metal2 and Metal3 pin stubs double width and broke 28 trunk nets
+  # (backend-09), so the trunks are routed again from their guides, with the
+  # rule, in every round.
   set moved_cells [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -222,6 +222,7 @@ if {$::env(ECO_STEP) ne "route"} {
     }
   }
   set rerouted 0
+  set trunks 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -231,12 +232,13 @@ if {$::env(ECO_STEP) ne "route"} {
         if {[dict exists $moved_cells [[$iterm getInst] getName]]} { set changed 1; break }
       }
     }
-    if {!$changed} continue
+    if {!$changed && [$net getNonDefaultRule] eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+    if {$changed} { incr rerouted } else { incr trunks }
   }
   utl::info FLW 961 "ECO: [dict size $moved_cells] new, moved or resized cells, $rerouted nets to route again"
+  utl::info FLW 964 "ECO: $trunks more nets with a non-default rule to route again"
   global_route -end_incremental
 
   # ------------------------------------------------------------ wires the router cannot read

@@ -18,7 +18,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory \
         WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
         FLOW_VARIANT=$(FLOW_VARIANT) \
         FLOW_RTL="$(addprefix $(CURDIR)/,$(FLOW_RTL_LIST))" \
-        NUM_CORES=8
+        NUM_CORES=$(NUM_CORES)
 
 FLOW_SYNTH_HOOKS     := $(FLOW_OUT)/settings-synthesis $(FLOW_OUT)/settings-macros-and-corners flow/synth.tcl
 FLOW_FLOORPLAN_HOOKS := $(FLOW_OUT)/settings-floorplan $(FLOW_OUT)/settings-routing-layers \
