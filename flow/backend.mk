@@ -47,9 +47,9 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # ------------------------------------------------------------ last repairs on the routed database
 # The stage leaves its result as the flow's 5_route.odb, which the finish
 # stage reads.
-# The second round (sizing only, on the first round's extraction) stops in
-# the router with DRT-0206 on about 27 clock nets of the release build, so
-# the chain runs one round until that is solved: make eco ECO_ROUNDS=2.
+# One round by default. make eco ECO_ROUNDS=2 repairs again on the first
+# round's extraction, which has not been run since every round routes the
+# trunk nets again.
 ECO_ROUNDS ?= 1
 
 $(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl $(FLOW_OUT)/dce_flow.sdc

@@ -17,3 +17,5 @@ signoff-03-grt,0cda464,global route after repair (clean clone),-2.328,-76.63,-0.
 signoff-03-drt,0cda464,detailed route (clean clone),,,,,45,,
 backend-07-eco1,ec1c135,ECO round 1 on signoff-03's routed database,-2.937,-221.32,-0.081,,19,,
 signoff-04,61e3891,sign-off (full run; layout of backend-07-eco1),-2.937,-221.3,-0.452,,2980,1077290,
+backend-09-noedit,160486a,detailed route with no edit on the release routed database (4 passes),,,,,11,,
+backend-09-eco-route,41012e3,ECO round 1 on signoff-03's routed database with the trunks routed again,-0.662,-2.866,0.041,,47,,
