@@ -19,3 +19,7 @@ backend-07-eco1,ec1c135,ECO round 1 on signoff-03's routed database,-2.937,-221.
 signoff-04,61e3891,sign-off (full run; layout of backend-07-eco1),-2.937,-221.3,-0.452,,2980,1077290,
 backend-09-noedit,160486a,detailed route with no edit on the release routed database (4 passes),,,,,11,,
 backend-09-eco-route,41012e3,ECO round 1 on signoff-03's routed database with the trunks routed again,-0.662,-2.866,0.041,,47,,
+backend-11-place,d5d90a5,detailed place (frozen RTL 5c4e1d1),-0.196,-0.762,-0.597,,,,
+backend-11-cts,d5d90a5,clock tree after repair,-0.534,-8.068,0.014,,,,
+backend-11-grt,355c53f,global route before repair,-3.914,-386.03,-0.943,8,,,
+backend-11-grt-repair,355c53f,global route after repair and reroute,-3.847,-49.64,-0.517,0,,,
