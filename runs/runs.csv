@@ -23,3 +23,5 @@ backend-11-place,d5d90a5,detailed place (frozen RTL 5c4e1d1),-0.196,-0.762,-0.59
 backend-11-cts,d5d90a5,clock tree after repair,-0.534,-8.068,0.014,,,,
 backend-11-grt,355c53f,global route before repair,-3.914,-386.03,-0.943,8,,,
 backend-11-grt-repair,355c53f,global route after repair and reroute,-3.847,-49.64,-0.517,0,,,
+backend-10-base,d5d90a5,clock tree only (release placement),-0.534,-8.068,0.014,,,,
+backend-10-balance,a42c053,clock tree only (release placement),-0.593,-9.675,0.013,,,,
