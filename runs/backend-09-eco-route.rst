@@ -112,11 +112,58 @@ the same extraction. The slew and load rows are the stage's closing
 report with both corners loaded. They rise a little because
 ``repair_design`` no longer runs.
 
+Sign-off's layout checks on this layout
+---------------------------------------
+
+The layout checks of sign-off then ran on the same final database and GDS
+(run ``signoff-04e``: ``signoff run signoff/dce.toml --only
+routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,ir,power,corners
+-j 4``, from a checkout of commit 61e3891, whose RTL is that of this
+build). Its verdict line::
+
+   SIGNOFF PARTIAL dce (not signed off): 3 passed; open: routing, antenna,
+   ir, drc, lvs, slack, clocks, electrical
+
+Parasitics, power and corners pass. The table sets it against signoff-04
+on the first-round ECO of the same build.
+
+=========================  ==========================  ==========================
+Item                       signoff-04                  signoff-04e
+=========================  ==========================  ==========================
+setup, slow, func/bist     -2.937 ns, 411 endpoints    -0.662 ns, 18 endpoints,
+                                                       TNS -2.865 ns
+hold, func/bist            -0.094 ns at slow           passes
+hold, shift                -0.452 ns at slow           -0.339 ns at slow (2),
+                                                       -0.231 ns at fast (9)
+parasitics                 36 nets incomplete          passes
+routing                    36 opens, 9 shorts,         16 shorts to the supply,
+                           2,404 spacing               1 TopMetal1 spacing
+LVS                        36 opens, 2 supply shorts   2 shorts joining VDD and
+                                                       VSS to signal nets
+DRC, main deck             2,980 markers               1 (TM1.b at (129.14,
+                                                       553.14) um)
+antenna                    1 net, ratio 404            1 net, ratio 290.6
+slew / load pins, slow     74 / 42                     86 / 50
+clock pin slew, typical    829 ps, 203 pins            807 ps, 199 pins
+IR drop VSS                1.628%                      1.629% (VDD passes)
+=========================  ==========================  ==========================
+
+The own checks ran on it too (``make check-clock`` on signoff-04e's
+parasitics and ``make check-trunk``, same checkout). The clk skew is
+1.038 ns at slow (registers 1.943 to 2.778 ns, SRAMs 1.740 to 2.297 ns),
+0.740 ns at typical and 0.567 ns at fast, pclk 0.604 ns at slow, so the
+skew and the clock pin slew belong to the tree, not to the ECO. The
+trunk check fails on 116 of 685 trunk nets, each with one Metal2 segment
+at the default width just over the check's 2 um allowance at a pin (2.02
+to 2.52 um): the trunks were routed afresh, and the router's tapers at
+their pins came out a little longer than the first route's (5 nets in
+signoff-04).
+
 Not checked
 -----------
 
-Only the routing check of sign-off ran. Timing, DRC, LVS, antennas,
-parasitics and the electrical limits were not judged on this layout. The
+The function, netlist and constraint checks of sign-off were not run on
+this layout, since its netlist predates the RTL change of 5c4e1d1. The
 16 shorts are signal and trunk wires on the supply grid's vias on Metal2
 to Metal4, as in signoff-01 and signoff-04 (``_07423_``, ``_08558_``,
 ``_18316_`` and others recur). Four clock nets keep a marker: three trunks

@@ -25,3 +25,4 @@ backend-11-grt,355c53f,global route before repair,-3.914,-386.03,-0.943,8,,,
 backend-11-grt-repair,355c53f,global route after repair and reroute,-3.847,-49.64,-0.517,0,,,
 backend-10-base,d5d90a5,clock tree only (release placement),-0.534,-8.068,0.014,,,,
 backend-10-balance,a42c053,clock tree only (release placement),-0.593,-9.675,0.013,,,,
+signoff-04e,61e3891,sign-off layout checks on backend-09's ECO layout,-0.662,-2.865,-0.339,,1,,
