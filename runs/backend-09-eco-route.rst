@@ -157,7 +157,9 @@ trunk check fails on 116 of 685 trunk nets, each with one Metal2 segment
 at the default width just over the check's 2 um allowance at a pin (2.02
 to 2.52 um): the trunks were routed afresh, and the router's tapers at
 their pins came out a little longer than the first route's (5 nets in
-signoff-04).
+signoff-04). ``make check-em`` on signoff-04e's IR run fails as before:
+Metal1 rails at 1.683 (VSS) and 1.210 (VDD) of the 60% limit and one
+Metal5 VSS segment at 2.749.
 
 Not checked
 -----------
