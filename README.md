@@ -10,9 +10,10 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed design of signoff-04 (`doc/layout.png`, made
-from its GDS by flow/finish_image.py with the arguments of `make
-layout-final`; `doc/layout_placed.png` shows the
+The picture shows the routed design of signoff-04e, signoff-04's build
+after the fixed ECO stage (`doc/layout.png`, made from its GDS by
+flow/finish_image.py with the arguments of `make layout-final`;
+`doc/layout_placed.png` shows the
 placement): three columns of two-port macros in four
 rows (stripe bank 0, stripe bank 1, reorder queue, one 32-bit slice a row), the
 two bitmap macros at the north edge and the east spine with the APB, register,
@@ -20,40 +21,46 @@ BIST and host logic.
 
 ## Status
 
-The design is **not signed off**. The figures below are those of
-signoff-04 (runs/signoff-04.rst), the first full `signoff run
-signoff/dce.toml --record` to reach its verdict, made by `make signoff` on
-the clean-clone build of signoff-03 and the first round of its ECO stage.
-Its verdict is SIGNOFF FAIL: 16 checks pass (lock, design, size,
-structure, equiv, crossings, placement, grid, corners, power, macros,
-exceptions, constrained, sdc, rtl, goals); coverage and parasitics failed
-without a pending row and now have one; every other miss stands in
-`signoff/pending` with its figure, own checks' misses under keys without a
-colon. `runs/signoff.csv` holds the figures that the run recorded. The
-kit's extra DRC decks are left out of every run, as at a release of a
-design over 10,000 cells, since two of them ran over 2 h 20 min without
-ending in signoff-02.
+The design is **not signed off**. The last full `signoff run
+signoff/dce.toml --record` is signoff-04 (runs/signoff-04.rst), made by
+`make signoff` on the clean-clone build of signoff-03 and the first round
+of its ECO stage. Its verdict is SIGNOFF FAIL: 16 checks pass (lock,
+design, size, structure, equiv, crossings, placement, grid, corners,
+power, macros, exceptions, constrained, sdc, rtl, goals); coverage and
+parasitics failed without a pending row. `runs/signoff.csv` holds the
+figures that it recorded. The kit's extra DRC decks are left out of every
+run, as at a release of a design over 10,000 cells, since two of them ran
+over 2 h 20 min without ending in signoff-02.
 
-Most of signoff-04's misses come from the ECO stage (runs/backend-07-eco.rst):
+Since signoff-04:
 
-- Its resizer sees no wire on a net that it makes, so the fanout buffers of
-  its first round came out of the route overloaded. Setup went from
-  -2.301 ns before the ECO to -2.937 ns after it.
-- Its detailed route breaks clock nets that it never changed: 36 open clock
-  nets, about 2,400 spacing errors, 9 shorts, and the LVS and parasitics
-  misses that follow. A second round that changes no cell on a clock net
-  stopped three times in the router on 26 to 28 broken clock nets
-  (`DRT-0206`), so the chain runs one round.
-
-Other results of the run: shift-mode port skew now passes and shift hold
-went from -2.131 to -0.452 ns (the test clock change), static drop went
-from 1.956% to 1.628% on VSS and VDD passes (the grid change). The new
-bench run `test=latency` found a rebuilt sector 12 cycles from its last
-peer beat to the spare stream against the specification's 11 (sections
-5.1 and 5.2); the RTL was changed for it after signoff-04 (commit
-`5c4e1d1`, below). The clock balance study of backend-08 is
-kept on branch `clock-balance`, not merged: it narrows the register spread
-at the tree stage but widens the SRAM advance.
+- The ECO stage's two faults are fixed (runs/backend-09-eco-route.rst).
+  The detailed router reads a routed wire of a non-default-rule net at the
+  layer's default width and writes it back at the rule's width, which broke
+  the clock trunks, so each round now routes every rule net again from its
+  guide; and the rounds resize and add hold buffers only, since
+  repair_design's fanout buffers see no wire. On signoff-04's build, sign-off's
+  layout checks (run signoff-04e) then read setup -0.662 ns (from
+  -2.937 ns), func and bist hold passing, parasitics passing, DRC 1 marker
+  on the main deck (from 2,980), 16 shorts to the supply grid and one
+  TopMetal1 spacing in routing (from 36 opens, 9 shorts and 2,404 spacing
+  errors), and 2 LVS shorts. `signoff/pending` carries these figures.
+- `test=latency` found a rebuilt sector 12 cycles from its last peer beat
+  to the spare stream against the specification's 11, and the RTL was
+  changed for it (commit `5c4e1d1`, below). The function checks pass on
+  main, coverage with four listed exclusions.
+- The release build of the frozen RTL runs in a clean clone
+  (runs/backend-11-global-route.rst). Its global route stopped three times
+  in the router (`GRT-0183` on a trunk net, `GRT-0116`, `EST-0005`) and the
+  stage was changed for each. It reached detailed routing with setup at
+  -3.847 ns on the global-route estimate, after a full reroute that undid
+  part of the repair. Its ECO, GDS and sign-off run have not been made, so
+  there is no sign-off figure of the frozen RTL yet.
+- A tree-stage balance (runs/backend-10-clock-tree.rst, branch
+  `clock-tree-2`, not merged) brings the clk registers from 2.402-3.437 ns
+  to 2.678-2.969 ns on the estimate, at the cost of 1,874 clock buffers,
+  0.06 ns of setup and a pclk spread of 0.75 ns. The skew and the clock pin
+  slew of signoff-04e (1.038 ns at slow, 807 ps) are the tree's.
 
 The fixes behind signoff-04's build (runs/backend-06-closure.rst) are:
 
@@ -132,7 +139,11 @@ Other state:
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`. `runs/signoff.csv` holds the figures
+with a record of each in `runs/`. signoff-04e is sign-off's layout checks
+only (routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical,
+IR, power, corners) on signoff-04's build after the fixed ECO stage; the
+function, netlist and constraint figures come from signoff-04 or from the
+function checks on main. `runs/signoff.csv` holds the figures
 that signoff-04 recorded.
 
 The targets come from the requirements and the locked limits in
@@ -148,14 +159,14 @@ global-route parasitics, not on an extracted layout.
 | Direct throughput | 33 cycles a sector | 33 | signoff-04 (bench `test=workload`) |
 | Direct latency | at most 8 cycles | 7 | signoff-04 (bench `test=workload`) |
 | Function | bench, coverage 90%, mutants | 11 runs pass on the RTL (rebuilt-sector latency 11 cycles); coverage 100% of lines and branches, 4 branches excluded with reasons; mutants 29 of 30 and 20 of 20; the netlists of signoff-04 predate the RTL change | `signoff run --only lock,design,bench,coverage,mutants` on main after 8d43e54; signoff-04 |
-| Setup, every mode, slow | no violation | -2.937 ns in func and bist (411 endpoints, TNS -221.3 ns, through the ECO's fanout buffers); shift passes | signoff-04 |
-| Hold, slow and fast | no violation | -0.094 ns at slow in func and bist (10 endpoints); -0.452 ns at slow in shift (2 endpoints) | signoff-04 |
-| Clock insertion delay | at most 3.0 ns | 2.750 ns at slow (extracted, 36 clock nets open) | signoff-04, `make check-clock` |
-| Clock skew | at most 0.6 ns | clk 1.008 ns at slow, 0.757 ns at typical, 0.593 ns at fast over register and SRAM pins; pclk 0.601 ns at slow | signoff-04, `make check-clock` |
-| Routing | no short or open | 36 open clock nets, 9 shorts, 2,404 spacing errors, left by the ECO's route | signoff-04 |
-| Static IR drop at 1.25 x peak | 2% per rail (1.6% at the peak) | 1.628% VSS at the peak window's power; VDD passes | signoff-04 |
-| EM at 1.25 x peak current | 60% of the LEF DC limit | Metal1 rails 1.680 (VSS) and 1.209 (VDD) of that limit, one Metal5 VSS segment 2.745; vias and top metals within | signoff-04, `make check-em` |
-| DRC and LVS | clean | DRC main deck 2,980 markers on 9 spacing and width rules, extra decks left out as at a release; LVS 36 opens and 2 supply shorts, all from the ECO's route | signoff-04 |
+| Setup, every mode, slow | no violation | -0.662 ns in func and bist (18 endpoints, TNS -2.865 ns); shift passes. signoff-04: -2.937 ns | signoff-04e (layout checks on backend-09's ECO) |
+| Hold, slow and fast | no violation | func and bist pass; shift -0.339 ns at slow (2 endpoints), -0.231 ns at fast (9) | signoff-04e |
+| Clock insertion delay | at most 3.0 ns | 2.778 ns at slow (extracted) | signoff-04e, `make check-clock` |
+| Clock skew | at most 0.6 ns | clk 1.038 ns at slow, 0.740 ns at typical, 0.567 ns at fast over register and SRAM pins; pclk 0.604 ns at slow; clock pin slew 807 ps at typical against 150 | signoff-04e, `make check-clock` |
+| Routing | no short or open | 16 shorts to the supply grid, 1 TopMetal1 spacing, no open | signoff-04e |
+| Static IR drop at 1.25 x peak | 2% per rail (1.6% at the peak) | 1.629% VSS at the peak window's power; VDD passes | signoff-04e |
+| EM at 1.25 x peak current | 60% of the LEF DC limit | Metal1 rails 1.683 (VSS) and 1.210 (VDD) of that limit, one Metal5 VSS segment 2.749; vias and top metals within | signoff-04e, `make check-em` |
+| DRC and LVS | clean | DRC main deck 1 marker (TM1.b), extra decks left out as at a release; LVS 2 shorts joining the supplies to signal nets | signoff-04e |
 | Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048, a pattern shifted through each on the final netlist | signoff-04, `make check-scan` |
 | BIST | March C- on all 14 macros | passes in RTL and both netlists (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | signoff-04 |
 
