@@ -330,25 +330,28 @@ the netlists of signoff-04 predate that change.
    * - R9
      - ``test=bist``; sign-off timing in bist mode
      - bench and gatesim pass; timing in bist mode misses (setup -2.937 ns
-       at slow, hold -0.094 ns at slow), listed in ``signoff/pending``
+       at slow in signoff-04, -0.662 ns in signoff-04e after the fixed ECO;
+       bist hold passes in signoff-04e), listed in ``signoff/pending``
    * - R10
      - sign-off setup at slow, macro read path class
-     - miss: setup -2.937 ns at slow in func, through a fanout buffer of the
-       ECO, not on the macro read path; the read path itself has not been
-       reported apart yet. Listed in ``signoff/pending``
+     - miss: setup -2.937 ns at slow in func in signoff-04, through a fanout
+       buffer of the ECO; -0.662 ns in signoff-04e, from a BIST signature
+       register to ``u_regs.bus_rdata``, not on the macro read path. The read
+       path has not been reported apart yet. Listed in ``signoff/pending``
    * - R11
      - sign-off hold at slow and fast; cell count after repair
-     - miss: hold -0.094 ns at slow in func and -0.452 ns at slow in shift;
-       the hold buffer count was not taken in this run. Listed in
+     - miss: hold -0.094 ns at slow in func and -0.452 ns at slow in shift
+       in signoff-04; in signoff-04e func hold passes and shift misses by
+       -0.339 ns at slow. The hold buffer count was not taken. Listed in
        ``signoff/pending``
    * - R12
      - ``make check-clock``; sign-off clock slew
-     - miss: skew 1.008 ns at slow (insertion 2.750 ns passes), clock pin
-       slew 829 ps at typical, with 36 clock nets left open by the ECO.
-       Listed in ``signoff/pending``
+     - miss: skew 1.008 ns at slow in signoff-04 and 1.038 ns in
+       signoff-04e, with no clock net open (insertion 2.778 ns passes), clock
+       pin slew 807 ps at typical. Listed in ``signoff/pending``
    * - R13
      - sign-off IR drop at the peak window with the added macro power;
        ``make check-em``
-     - miss: drop 1.628% on VSS against 1.6% (VDD passes); EM over on the
-       Metal1 rails and one Metal5 VSS segment. Listed in
-       ``signoff/pending``
+     - miss: drop 1.628% on VSS against 1.6% (1.629% in signoff-04e, VDD
+       passes); EM over on the Metal1 rails and one Metal5 VSS segment.
+       Listed in ``signoff/pending``
