@@ -30,6 +30,23 @@ detailed_placement
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Second pass. In the release build of 5c4e1d1 (runs/backend-11) the full
+# route above gave some nets new detours: slews of up to 6.65 ns came back
+# and setup went from -0.973 ns on the repaired estimate to -3.847 ns. The
+# same repair runs again on this route's estimate, and the design is routed
+# once more in full, since the incremental route is the one that stopped
+# with GRT-0228 after the first pass.
+estimate_parasitics -global_routing
+puts "route_repair: after the first full route"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
+detailed_placement
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+puts "route_repair: after the second full route"
+
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
 # a clock net at 278.9 against 200.
