@@ -283,15 +283,12 @@ exist yet.
 2 Results for R1 to R13
 ===============================================================================
 
-The results below are those of signoff-04 in the run records, the first
-full sign-off run to reach its verdict, and of the own checks on the same
-layout. The bench runs named here passed there on the RTL and, under
-``gatesim``, on the synthesised and the final netlist. The protocol models
-were not run again for this table. The run ``test=latency``, new in
-signoff-04, failed there (a rebuilt sector took 12 cycles against 11); after
-the RTL change of commit ``5c4e1d1`` all eleven runs pass on the RTL
-(``signoff run --only design,bench,coverage,mutants`` on that commit), and
-the netlists of signoff-04 predate that change.
+The results below are those of signoff-05 in the run records, the full
+sign-off run of ``make signoff`` on the frozen RTL (commit ``5c4e1d1``,
+built at ``53469f5``), and of the own checks on the same layout. The bench
+runs named here, ``test=latency`` among them, passed there on the RTL and,
+under ``gatesim``, on the synthesised and the final netlist. The protocol
+models were not run again for this table.
 
 .. list-table::
    :header-rows: 1
@@ -329,29 +326,33 @@ the netlists of signoff-04 predate that change.
      - pass (bench, gatesim; ``make test-apb`` in CI)
    * - R9
      - ``test=bist``; sign-off timing in bist mode
-     - bench and gatesim pass; timing in bist mode misses (setup -2.937 ns
-       at slow in signoff-04, -0.662 ns in signoff-04e after the fixed ECO;
-       bist hold passes in signoff-04e), listed in ``signoff/pending``
+     - bench and gatesim pass; timing in bist mode misses setup by
+       -1.702 ns at slow in signoff-05 (the register read decode, as in
+       func); bist hold passes. Listed in ``signoff/pending``
    * - R10
      - sign-off setup at slow, macro read path class
-     - miss: setup -2.937 ns at slow in func in signoff-04, through a fanout
-       buffer of the ECO; -0.662 ns in signoff-04e, from a BIST signature
-       register to ``u_regs.bus_rdata``, not on the macro read path. The read
-       path has not been reported apart yet. Listed in ``signoff/pending``
+     - the macro read paths pass: the worst, ``u_bitmap.g_macro[0]``'s
+       A_DOUT[34] to its capture flop, has +0.117 ns at slow in func in
+       signoff-05 (sign-off's endpoint table). Setup misses elsewhere by
+       -1.702 ns (29 endpoints: 12 at ``u_regs.bus_rdata``, 16 at
+       ``u_peer_ingress.crc``, one clock gate enable), listed in
+       ``signoff/pending``
    * - R11
      - sign-off hold at slow and fast; cell count after repair
-     - miss: hold -0.094 ns at slow in func and -0.452 ns at slow in shift
-       in signoff-04; in signoff-04e func hold passes and shift misses by
-       -0.339 ns at slow. The hold buffer count was not taken. Listed in
-       ``signoff/pending``
+     - func and bist hold pass in signoff-05; shift misses by -0.324 ns at
+       slow (5 endpoints) and -0.234 ns at fast (85), at the APB bridge's
+       request synchronizer. The ECO added 32 hold buffers on the routed
+       database (runs/backend-12-release-build.rst); the flow's hold buffers
+       before it were not counted. Listed in ``signoff/pending``
    * - R12
      - ``make check-clock``; sign-off clock slew
-     - miss: skew 1.008 ns at slow in signoff-04 and 1.038 ns in
-       signoff-04e, with no clock net open (insertion 2.778 ns passes), clock
-       pin slew 807 ps at typical. Listed in ``signoff/pending``
+     - miss: clk skew 1.081 ns at slow and 0.679 ns at typical in
+       signoff-05 (0.495 ns at fast passes), insertion 3.103 ns against
+       3.0; pclk passes; clock pin slew 816 ps at typical on 94 pins.
+       Listed in ``signoff/pending``
    * - R13
      - sign-off IR drop at the peak window with the added macro power;
        ``make check-em``
-     - miss: drop 1.628% on VSS against 1.6% (1.629% in signoff-04e, VDD
-       passes); EM over on the Metal1 rails and one Metal5 VSS segment.
-       Listed in ``signoff/pending``
+     - miss: drop 1.649% on VSS against 1.6% in signoff-05 (VDD passes);
+       EM over on the Metal1 rails (1.691 and 1.187 of the limit) and one
+       Metal5 VSS segment (2.777). Listed in ``signoff/pending``

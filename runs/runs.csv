@@ -26,3 +26,10 @@ backend-11-grt-repair,355c53f,global route after repair and reroute,-3.847,-49.6
 backend-10-base,d5d90a5,clock tree only (release placement),-0.534,-8.068,0.014,,,,
 backend-10-balance,a42c053,clock tree only (release placement),-0.593,-9.675,0.013,,,,
 signoff-04e,61e3891,sign-off layout checks on backend-09's ECO layout,-0.662,-2.865,-0.339,,1,,
+backend-12-place,53469f5,detailed place (frozen RTL 5c4e1d1),-0.196,-0.762,-0.597,,,,
+backend-12-cts,53469f5,clock tree after repair,-0.534,-8.068,0.014,,,,
+backend-12-grt,53469f5,global route before repair,-3.914,-386.03,-0.943,8,,,
+backend-12-grt-repair,53469f5,global route after two repairs and full routes,-1.623,-24.09,-0.882,0,,,
+backend-12-drt,53469f5,detailed route with antenna round,,,,,56,,
+backend-12-eco,53469f5,ECO round 1 on extracted parasitics,-1.702,-12.97,0.012,,38,,
+signoff-05,53469f5,full sign-off run of make signoff on the frozen RTL,-1.702,-12.97,-0.324,,1,1100520,57075

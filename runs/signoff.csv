@@ -1,19 +1,21 @@
 name,figure,value
+dce,bench_direct_alone_latency_cycles,7
 dce,bench_direct_cycles_per_sector,33
 dce,bench_direct_latency_cycles,7
-dce,bench_peak_end_ns,77164
+dce,bench_peak_end_ns,77148
 dce,bench_peak_start_ns,38175
-dce,cell_area_um2,1.07729e+06
+dce,bench_rebuilt_alone_latency_cycles,11
+dce,cell_area_um2,1.10052e+06
 dce,core_area_um2,5.55318e+06
 dce,die_area_um2,5.65789e+06
-dce,excepted_endpoints,4838
+dce,excepted_endpoints,4804
 dce,exceptions,23
-dce,hold_slack_ns,-0.452407
+dce,hold_slack_ns,-0.324354
 dce,max_delays_ns,8
 dce,multicycles,3
 dce,period_ns,8
-dce,power_mw,259.237
-dce,setup_slack_ns,-2.93705
-dce,synth_cells,40810
-dce,timed_endpoints,69779
-dce,wire_length_um,6.20935e+06
+dce,power_mw,261.221
+dce,setup_slack_ns,-1.70148
+dce,synth_cells,40694
+dce,timed_endpoints,69776
+dce,wire_length_um,6.43706e+06

@@ -10,8 +10,8 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed design of signoff-04e, signoff-04's build
-after the fixed ECO stage (`doc/layout.png`, made from its GDS by
+The picture shows the routed design of signoff-05, the release build of
+the frozen RTL (`doc/layout.png`, made from its GDS by
 flow/finish_image.py with the arguments of `make layout-final`;
 `doc/layout_placed.png` shows the
 placement): three columns of two-port macros in four
@@ -22,47 +22,67 @@ BIST and host logic.
 ## Status
 
 The design is **not signed off**. The last full `signoff run
-signoff/dce.toml --record` is signoff-04 (runs/signoff-04.rst), made by
-`make signoff` on the clean-clone build of signoff-03 and the first round
-of its ECO stage. Its verdict is SIGNOFF FAIL: 16 checks pass (lock,
-design, size, structure, equiv, crossings, placement, grid, corners,
-power, macros, exceptions, constrained, sdc, rtl, goals); coverage and
-parasitics failed without a pending row. `runs/signoff.csv` holds the
-figures that it recorded. The kit's extra DRC decks are left out of every
-run, as at a release of a design over 10,000 cells, since two of them ran
-over 2 h 20 min without ending in signoff-02.
+signoff/dce.toml --record` is signoff-05 (runs/signoff-05.rst), made by one
+`make signoff NUM_CORES=12 JOBS=12` from an empty build folder at commit
+`53469f5`: every stage from synthesis to the GDS on the frozen RTL
+(runs/backend-12-release-build.rst, 3 h 17 min), then the command, the own
+checks and the hand-off views. Its verdict is SIGNOFF FAIL:
 
-Since signoff-04:
+    SIGNOFF FAIL dce (not signed off): 20 passed; failed: gatesim; open:
+    routing, antenna, ir, drc, lvs, slack, clocks, electrical
 
-- The ECO stage's two faults are fixed (runs/backend-09-eco-route.rst).
-  The detailed router reads a routed wire of a non-default-rule net at the
-  layer's default width and writes it back at the rule's width, which broke
-  the clock trunks, so each round now routes every rule net again from its
-  guide; and the rounds resize and add hold buffers only, since
-  repair_design's fanout buffers see no wire. On signoff-04's build, sign-off's
-  layout checks (run signoff-04e) then read setup -0.662 ns (from
-  -2.937 ns), func and bist hold passing, parasitics passing, DRC 1 marker
-  on the main deck (from 2,980), 16 shorts to the supply grid and one
-  TopMetal1 spacing in routing (from 36 opens, 9 shorts and 2,404 spacing
-  errors), and 2 LVS shorts. `signoff/pending` carries these figures.
-- `test=latency` found a rebuilt sector 12 cycles from its last peer beat
-  to the spare stream against the specification's 11, and the RTL was
-  changed for it (commit `5c4e1d1`, below). The function checks pass on
-  main, coverage with four listed exclusions.
-- The release build of the frozen RTL runs in a clean clone
-  (runs/backend-11-global-route.rst). Its global route stopped three times
-  in the router (`GRT-0183` on a trunk net, `GRT-0116`, `EST-0005`) and the
-  stage was changed for each. It reached detailed routing with setup at
-  -3.847 ns on the global-route estimate, after a full reroute that undid
-  part of the repair. Its ECO, GDS and sign-off run have not been made, so
-  there is no sign-off figure of the frozen RTL yet.
-- A tree-stage balance (runs/backend-10-clock-tree.rst, branch
-  `clock-tree-2`, not merged) brings the clk registers from 2.402-3.437 ns
-  to 2.678-2.969 ns on the estimate, at the cost of 1,874 clock buffers,
-  0.06 ns of setup and a pclk spread of 0.75 ns. The skew and the clock pin
-  slew of signoff-04e (1.038 ns at slow, 807 ps) are the tree's.
+- 20 checks pass: lock, design, size, structure, bench, equiv, coverage,
+  crossings, placement, parasitics, corners, grid, power, constrained,
+  mutants, exceptions, sdc, macros, rtl, goals. `runs/signoff.csv` holds
+  the figures that it recorded.
+- gatesim failed on its pending row, not on a simulation: every bench run,
+  `test=latency` among them, passed on both netlists, so the row that held
+  the old latency miss had nothing left to hold. The row is removed.
+- Setup misses by -1.702 ns at slow in func and bist (29 endpoints, TNS
+  -12.97 ns). The worst path is the register read decode, where an
+  `sg13g2_a22oi_1` drives 228 fF; the library has no larger cell of that
+  function, and the ECO stage only resizes and adds hold buffers. The
+  macro read paths pass (+0.117 ns at worst).
+- Hold passes in func and bist; shift misses by -0.324 ns at slow (5
+  endpoints) and -0.234 ns at fast (85) at the APB bridge's request
+  synchronizer, a crossing that becomes a path of one clock in shift mode,
+  which no flow stage times.
+- The layout checks read 19 shorts to the supply grid and 2 TopMetal1
+  spacing markers (routing), 2 LVS shorts through them, 1 DRC marker on the
+  main deck (TM1.b, the spacing pair), 5 nets over the antenna rule, 27 slew
+  and 35 load misses at slow, clock pin slew 816 ps on 94 pins, and an IR
+  drop of 1.649% on VSS against 1.6%.
+- The own checks: floorplan, scan shift and four-state pass; the clock
+  check fails (clk skew 1.081 ns at slow, insertion 3.103 ns against 3.0),
+  the EM check fails (Metal1 rails 1.691 of the limit, one Metal5 segment
+  2.777) and the trunk check fails (124 of 745 trunk nets with a Metal2
+  taper over its 2 um allowance).
 
-The fixes behind signoff-04's build (runs/backend-06-closure.rst) are:
+Every miss has its row in `signoff/pending` with its figure. The kit's
+extra DRC decks are left out of every run, as at a release of a design
+over 10,000 cells, since two of them ran over 2 h 20 min without ending in
+signoff-02.
+
+What changed in this build:
+
+- The global-route stage repairs twice (flow/route_repair.tcl): the full
+  route after the first repair detours some nets round the SRAM rows, so
+  the stage repairs again on that route and routes once more in full. The
+  estimate went from -3.847 to -1.623 ns, and sign-off's slew and load
+  misses at slow from 86 and 50 (signoff-04e) to 27 and 35. An
+  incremental route of the second repair was tried and stopped in the
+  router (`GRT-0228`), as the first repair's had.
+- The ECO stage fixed in runs/backend-09-eco-route.rst (every rule net
+  routed again, resizing and hold buffers only) ran here for the first
+  time in a make signoff build.
+
+Next, from the records: buffer in the ECO the drivers that cannot be
+resized, repair the shift crossing's hold from the shift constraints, balance
+the tree (branch `clock-tree-2`), widen the Metal1 feeds for EM, and keep
+signal routes off the straps at the east spine.
+
+The fixes behind the earlier builds (runs/backend-06-closure.rst,
+runs/backend-09-eco-route.rst) are:
 
 - The flow's wire and via parasitics are fitted to sign-off's extraction
   (flow/parasitics.tcl). With the platform's values the flow read -0.081 ns
@@ -73,48 +93,45 @@ The fixes behind signoff-04's build (runs/backend-06-closure.rst) are:
 - The APB clock mux takes its test clock from the clk net whose arrival
   matches the mean register arrival (flow/cts_test_clock.tcl), for the
   shift-mode port skew and hold misses.
-- The ECO stage (flow/finish_eco.tcl) is in the chain to the GDS. It
-  extracts the routed database as sign-off does (its figures equalled
-  sign-off's), repairs slew, load, setup and hold, and routes again the
-  changed nets. Its two faults are above.
-- The paths from the BIST signature registers to `u_mbist.macro_fail`,
-  signoff-01's worst, get two cycles (constraints/common.tcl): the fail bits
-  load the compare eight drain cycles after the last March read. The BIST
-  fault bench checks at every load that no signature changed in the cycle
-  before, and `make test-bist-compare-negative` shows that check failing
-  with a one-cycle drain. The release build's stages up to the route ran
-  with the constraints of before this change; the ECO reads them again.
+- The ECO stage (flow/finish_eco.tcl) extracts the routed database as
+  sign-off does, resizes for slew, load and setup, adds hold buffers, and
+  routes again the changed nets and every net with a non-default rule,
+  since the detailed router reads a routed rule wire at the default width.
+- The paths from the BIST signature registers to `u_mbist.macro_fail`
+  get two cycles (constraints/common.tcl): the fail bits load the compare
+  eight drain cycles after the last March read. The BIST fault bench
+  checks at every load that no signature changed in the cycle before, and
+  `make test-bist-compare-negative` shows that check failing with a
+  one-cycle drain.
 
 Other state:
 
-- Function: `signoff run --only lock,design,bench,coverage,mutants`
-  passes all five: all eleven bench runs pass, coverage reaches 100% of
+- Function: in signoff-05 and in CI, `design`, `bench`, `coverage` and
+  `mutants` pass: all eleven bench runs pass, coverage reaches 100% of
   lines and of branches (90% required), with four branches excluded and
   their reasons listed in signoff/dce.toml and section 15 of the
   specification (scan-only bypasses, a 2^32-cycle counter, one branch no
   port sequence reaches), and the mutants check passes with one survivor
   (16, below). The bench measures 33 cycles a sector on the direct path, a
-  direct latency of 7 cycles and a rebuilt-sector latency of 11. The netlists and layout of signoff-04
-  predate that commit, so its gatesim row stays open until the next
-  sign-off build.
-- Two of the three mutants that survived signoff-01 are now caught: 98
+  direct latency of 7 cycles and a rebuilt-sector latency of 11.
+- Two of the three mutants that survived signoff-01 are caught: 98
   (`u_apb_bridge.bus_valid` stuck at 1 in the logic of `u_regs.bus_error`)
   by a BITMAP_DATA_HI write raced against an arriving host sector in
   `test=regs`, and 92 (`u_sweep.flush` stuck at 1 in the logic of
   `u_release.chunk_inflight`) by a check of the chunk interlock in
-  `test=host`. The mutants check after these tests gave 29 of 30 (all) and
-  20 of 20 (control). Mutant 92 showed that the specification did not
+  `test=host`. Mutant 92 showed that the specification did not
   describe the interlock on a chunk's eighth sector; sections 1.4, 1.6, 5.1
   and the new 5.3 of the specification and section 4.1 of the interface
   now do.
 - Mutant 16 (`u_peer_ingress.acc_xor` stuck at 1 in the logic of
   `u_stripe_bank1.read_en`, rtl/dce_stripe_bank.sv line 51) still
-  survives (the mutants check on commit `5c4e1d1`). It adds port-A reads of the bank 1 macros whose
+  survives (signoff-05). It adds port-A reads of the bank 1 macros whose
   data no user samples. A diagnostic simulation (not committed) of the
   mutant and the original over all eleven bench runs (about 222,000
-  cycles) printed every output each cycle and found no difference, and no cycle read and wrote one address.
-  No statement of the specification or interface tells it apart at the
-  ports, so no test was written; this is simulation, not a proof.
+  cycles) printed every output each cycle and found no difference, and no
+  cycle read and wrote one address. No statement of the specification or
+  interface tells it apart at the ports, so no test was written; this is
+  simulation, not a proof.
 - Section 5.2 of the specification says a rebuilt sector takes the same
   stages as a direct one plus accumulate and completion (11 cycles from
   the last peer beat). `test=latency` measured 12 in both stripe banks,
@@ -122,11 +139,11 @@ Other state:
   a direct sector's read goes in the grant cycle. Commit `5c4e1d1` issues
   the first stripe bank read in the grant cycle (the release read already
   took the bank's port A before an accumulate read), and the run passes
-  with 11.
-- CI (`.ci/run`, `make test`) passed in a clean clone of commit `49f0241`
-  with an empty HOME in 19 minutes 38 seconds, its function step at
-  SIGNOFF PARTIAL with bench, coverage and mutants open on their pending
-  rows.
+  with 11, on the RTL and on both netlists of signoff-05.
+- CI (`.ci/run`, `make test`) passed in a clean clone of commit `53469f5`
+  with an empty HOME in 10 minutes 22 seconds: the function step passed
+  design, bench, coverage and mutants, the own tests passed, and the early
+  check on the placed database passed constrained, exceptions and sdc.
 - The design is flat, so there is no hierarchy, and flat timing is
   `signoff`'s own timing check.
 - RTL freeze: the RTL was first frozen at commit `2d40cf5`, once the first
@@ -139,12 +156,9 @@ Other state:
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`. signoff-04e is sign-off's layout checks
-only (routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical,
-IR, power, corners) on signoff-04's build after the fixed ECO stage; the
-function, netlist and constraint figures come from signoff-04 or from the
-function checks on main. `runs/signoff.csv` holds the figures
-that signoff-04 recorded.
+with a record of each in `runs/`. signoff-05 is the full sign-off run of
+`make signoff` on the frozen RTL; `runs/signoff.csv` holds the figures
+that it recorded.
 
 The targets come from the requirements and the locked limits in
 `signoff/dce.limits.toml`. Figures marked "estimate" rest on placement or
@@ -152,23 +166,24 @@ global-route parasitics, not on an extracted layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-04 |
-| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,212 logic cells at synthesis, without buffers and ties; 54,115 cells in the final database | flow-02-synth, signoff-01 |
-| Macros | 14 at full size, 2,108,000 um2 | 14 placed, 2,108,006 um2 | flow-06-place |
-| Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 56.7% in the final database | backend-05-pass |
-| Direct throughput | 33 cycles a sector | 33 | signoff-04 (bench `test=workload`) |
-| Direct latency | at most 8 cycles | 7 | signoff-04 (bench `test=workload`) |
-| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL (rebuilt-sector latency 11 cycles); coverage 100% of lines and branches, 4 branches excluded with reasons; mutants 29 of 30 and 20 of 20; the netlists of signoff-04 predate the RTL change | `signoff run --only lock,design,bench,coverage,mutants` on main after 8d43e54; signoff-04 |
-| Setup, every mode, slow | no violation | -0.662 ns in func and bist (18 endpoints, TNS -2.865 ns); shift passes. signoff-04: -2.937 ns | signoff-04e (layout checks on backend-09's ECO) |
-| Hold, slow and fast | no violation | func and bist pass; shift -0.339 ns at slow (2 endpoints), -0.231 ns at fast (9) | signoff-04e |
-| Clock insertion delay | at most 3.0 ns | 2.778 ns at slow (extracted) | signoff-04e, `make check-clock` |
-| Clock skew | at most 0.6 ns | clk 1.038 ns at slow, 0.740 ns at typical, 0.567 ns at fast over register and SRAM pins; pclk 0.604 ns at slow; clock pin slew 807 ps at typical against 150 | signoff-04e, `make check-clock` |
-| Routing | no short or open | 16 shorts to the supply grid, 1 TopMetal1 spacing, no open | signoff-04e |
-| Static IR drop at 1.25 x peak | 2% per rail (1.6% at the peak) | 1.629% VSS at the peak window's power; VDD passes | signoff-04e |
-| EM at 1.25 x peak current | 60% of the LEF DC limit | Metal1 rails 1.683 (VSS) and 1.210 (VDD) of that limit, one Metal5 VSS segment 2.749; vias and top metals within | signoff-04e, `make check-em` |
-| DRC and LVS | clean | DRC main deck 1 marker (TM1.b), extra decks left out as at a release; LVS 2 shorts joining the supplies to signal nets | signoff-04e |
-| Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048, a pattern shifted through each on the final netlist | signoff-04, `make check-scan` |
-| BIST | March C- on all 14 macros | passes in RTL and both netlists (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | signoff-04 |
+| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-05 |
+| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,254 logic cells, without buffers and ties (40,694 cells at synthesis); 57,075 placed cells in the final database | signoff-05 |
+| Macros | 14 at full size, 2,108,000 um2 | 14 placed, 2,108,006 um2; macros check passes | flow-06-place, signoff-05 |
+| Outline | 3:2 at 53% | 2886.24 x 1924.02 um core, 52.9% at the start of placement, 54.6% placed | signoff-05, `make check-floorplan` |
+| Direct throughput | 33 cycles a sector | 33 | signoff-05 (bench `test=workload`) |
+| Direct latency | at most 8 cycles | 7 | signoff-05 (bench) |
+| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL and both netlists (rebuilt-sector latency 11 cycles); coverage 100% of lines and branches, 4 branches excluded with reasons; mutants pass, survivor 16 | signoff-05 |
+| Setup, every mode, slow | no violation | -1.702 ns in func and bist (29 endpoints, TNS -12.97 ns); shift passes; macro read paths +0.117 ns | signoff-05 |
+| Hold, slow and fast | no violation | func and bist pass; shift -0.324 ns at slow (5 endpoints), -0.234 ns at fast (85) | signoff-05 |
+| Clock insertion delay | at most 3.0 ns | 3.103 ns at slow (extracted) | signoff-05, `make check-clock` |
+| Clock skew | at most 0.6 ns | clk 1.081 ns at slow, 0.679 ns at typical, 0.495 ns at fast over register and SRAM pins; pclk 0.542 ns at slow; clock pin slew 816 ps at typical against 150 | signoff-05, `make check-clock` |
+| Routing | no short or open | 19 shorts to the supply grid, 2 TopMetal1 spacing markers, no open | signoff-05 |
+| Static IR drop at 1.25 x peak | 2% per rail (1.6% at the peak) | 1.649% VSS at the peak window's power; VDD passes | signoff-05 |
+| EM at 1.25 x peak current | 60% of the LEF DC limit | Metal1 rails 1.691 (VSS) and 1.187 (VDD) of that limit, one Metal5 VSS segment 2.777; vias and top metals within | signoff-05, `make check-em` |
+| DRC and LVS | clean | DRC main deck 1 marker (TM1.b), extra decks left out as at a release; LVS 2 shorts joining the supplies to signal nets | signoff-05 |
+| Antenna | no net over the rule | 5 nets (ratio up to 258.7 against 200) | signoff-05 |
+| Scan | 8 chains within one flop | 8 chains of 1,047 and 1,048, a pattern shifted through each on the final netlist with no wrong bit | signoff-05, `make check-scan` |
+| BIST | March C- on all 14 macros | passes in RTL and both netlists (bench `test=bist`) and detects injected faults (`make test-bist-fault`) | signoff-05, CI |
 
 ## Using the repository
 
