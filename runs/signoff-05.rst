@@ -22,7 +22,9 @@ exceptions, sdc, macros, rtl, goals. The gatesim check failed on the
 pending file, not on a simulation: all bench runs pass on both netlists,
 ``test=latency`` among them, so its pending row
 (``dce:gatesim:*latency*``) had nothing left to hold and had to go. It is
-removed in the same commit as this record.
+removed in the same commit as this record, and
+``signoff run signoff/dce.toml --only gatesim`` on the same build then
+passed (22 of 22 items, run signoff-05g).
 
 ======================  ================================  ================================
 Item                    signoff-04e                       signoff-05
