@@ -1,8 +1,12 @@
 backend-12: the release build of the frozen RTL
 ==============================================
 
-``make signoff NUM_CORES=12 JOBS=12`` in the main checkout at commit
-``53469f5`` (the frozen RTL of ``5c4e1d1``), with an empty build folder.
+``make signoff NUM_CORES=12 JOBS=12`` in the main checkout with no
+uncommitted change and an empty build folder, on the frozen RTL of
+``5c4e1d1``. Make was started at ``d426d6c``; the one change of
+``53469f5`` (flow/route_repair.tcl) was committed while placement ran,
+before the global-route stage read the file, so every file that the
+build read was as at ``53469f5``.
 It made every stage from synthesis to the GDS, then ran the sign-off run
 signoff-05 (runs/signoff-05.rst), the own checks and the hand-off views.
 Every figure below is the flow's, from its logs (slow corner; the flow's

@@ -1,8 +1,9 @@
 signoff-05: the full run on the release build of the frozen RTL
 ===============================================================
 
-``make signoff NUM_CORES=12 JOBS=12`` at commit ``53469f5`` in the main
-checkout, with an empty build folder: every stage from synthesis to the
+``make signoff NUM_CORES=12 JOBS=12`` in the main checkout, with an empty
+build folder and every file that it read as at commit ``53469f5``
+(runs/backend-12-release-build.rst): every stage from synthesis to the
 GDS (runs/backend-12-release-build.rst), then
 ``signoff run signoff/dce.toml -j 12 --record``, the own checks and the
 hand-off views, all from the one make call. The RTL is the frozen RTL of
