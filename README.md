@@ -37,7 +37,8 @@ checks and the hand-off views. Its verdict is SIGNOFF FAIL:
   the figures that it recorded.
 - gatesim failed on its pending row, not on a simulation: every bench run,
   `test=latency` among them, passed on both netlists, so the row that held
-  the old latency miss had nothing left to hold. The row is removed.
+  the old latency miss had nothing left to hold. The row is removed, and
+  the gatesim check alone on the same build then passed (signoff-05g).
 - Setup misses by -1.702 ns at slow in func and bist (29 endpoints, TNS
   -12.97 ns). The worst path is the register read decode, where an
   `sg13g2_a22oi_1` drives 228 fF; the library has no larger cell of that
@@ -68,8 +69,9 @@ What changed in this build:
 - The global-route stage repairs twice (flow/route_repair.tcl): the full
   route after the first repair detours some nets round the SRAM rows, so
   the stage repairs again on that route and routes once more in full. The
-  estimate went from -3.847 to -1.623 ns, and sign-off's slew and load
-  misses at slow from 86 and 50 (signoff-04e) to 27 and 35. An
+  estimate went from -3.847 to -1.623 ns, and sign-off read 27 slew and
+  35 load misses at slow, against 86 and 50 in signoff-04e (an earlier
+  build, whose route stage repaired once). An
   incremental route of the second repair was tried and stopped in the
   router (`GRT-0228`), as the first repair's had.
 - The ECO stage fixed in runs/backend-09-eco-route.rst (every rule net
