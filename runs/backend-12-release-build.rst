@@ -93,3 +93,39 @@ The worst path is the register read decode (``u_apb_bridge.bus_addr[3]``
 to ``u_regs.bus_rdata[18]``): an ``sg13g2_a22oi_1`` into 228 fF and an
 ``sg13g2_nand4_1`` into 123 fF. The library has one size of each, so the
 ECO's resizing cannot reach them.
+
+Trial eco2: a buffer beside drivers that cannot be resized
+---------------------------------------------------------
+
+On a copy of this build's ECO result (5_route.odb after round 1), a second
+round was run from branch ``eco-buffer``: every driver of a slew or load
+miss that has no larger cell of its footprint, or that the ECO holds on a
+clock net, gets an ``sg13g2_buf_8`` beside it (``insert_buffer``) that
+takes over its loads, before the setup repair. Extraction at eight
+threads, repair and route at twelve.
+
+- The repair session placed 160 such buffers. 128 of them went on the
+  read data of SRAMs (``u_bitmap.g_macro[0]``, the reorder slices),
+  because the first version buffered every output of a driver with one
+  missing output, and put each buffer at the driver's origin, which for a
+  macro is its corner. In the resizer's view, where a new net has no
+  wire, setup went from -1.702 to -0.802 ns.
+- The first route ran ten passes to 21 markers. Its antenna check found 47
+  nets, and the route after the antenna diodes stopped at once with
+  ``DRT-0352`` (input route guides congested). The stage now writes the
+  first route whole before the antenna round and keeps it if that route
+  fails. Run again from the placed checkpoint with that change, the route
+  after 88 diodes went through (43 markers, 5 antenna nets).
+- The extraction after the round read setup -2.375 ns (TNS -44.94 ns) and
+  hold -0.111 ns: worse than round 1. The buffers at the SRAMs' corners
+  left long wires on the read data, with slews up to 1.91 ns at
+  ``u_reorder.u_slice2_ram.u_macro/A_DOUT[28]`` against the macro's 1.0 ns
+  limit. The session then ended with ``Ambiguous command name "e"`` after
+  its last command, whose cause was not found; the trial was not taken to
+  a GDS or to sign-off.
+
+The branch now buffers only the output whose net misses, at that pin. Its
+repair session (run eco3, two threads, stopped before its route) placed
+43 buffers, 11 of them on SRAM read data, and reached -0.802 ns in the
+resizer's view; it has not been routed or extracted, so there is no
+measured figure for it. The branch is not merged.

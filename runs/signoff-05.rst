@@ -124,7 +124,8 @@ Next
 
 Buffer, in the ECO, the drivers that cannot be resized (single-size cells
 and held flops), so that they see a short wire and a buffer drives the
-routed one. Repair the shift-mode crossing's hold from the shift constraints in a
+routed one (trial eco2 in runs/backend-12-release-build.rst, branch
+``eco-buffer``). Repair the shift-mode crossing's hold from the shift constraints in a
 session of its own. Balance the tree (branch ``clock-tree-2``), which is
 behind the skew, the insertion miss and the shift hold. Thicken the Metal1
 feeds for EM, and keep signal routes off the straps at the east spine.
