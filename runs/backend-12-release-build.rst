@@ -124,8 +124,15 @@ threads, repair and route at twelve.
   its last command, whose cause was not found; the trial was not taken to
   a GDS or to sign-off.
 
-The branch now buffers only the output whose net misses, at that pin. Its
-repair session (run eco3, two threads, stopped before its route) placed
-43 buffers, 11 of them on SRAM read data, and reached -0.802 ns in the
-resizer's view; it has not been routed or extracted, so there is no
-measured figure for it. The branch is not merged.
+The branch now buffers only the output whose net misses, at that pin (run
+eco3, the same copy, twelve threads, commit ``c3bf520`` of the branch). It
+placed 43 buffers, 11 of them on SRAM read data, reached -0.802 ns in the
+resizer's view, and changed 211 cells and 497 nets. The first route left
+20 markers and 28 antenna nets; after 37 diodes the second route left 40
+markers and one antenna net. The extraction after the round read setup
+-0.962 ns (TNS -6.09 ns), against -1.702 ns after round 1, and hold
+-0.109 ns, against +0.012 ns: the hold repair's 0.1 ns margin in the
+resizer's view did not hold once the new nets were routed. eco3 was not
+taken to a GDS or to sign-off, so its routing, DRC and LVS are not known.
+The branch is not merged: the hold miss it brings needs its own repair
+first.

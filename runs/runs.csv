@@ -35,3 +35,4 @@ backend-12-eco,53469f5,ECO round 1 on extracted parasitics,-1.702,-12.97,0.012,,
 signoff-05,53469f5,full sign-off run of make signoff on the frozen RTL,-1.702,-12.97,-0.324,,1,1100520,57075
 signoff-05g,fe68912,sign-off gatesim only on signoff-05's build after the pending row's removal (22 of 22 pass),,,,,,,
 eco2,e9590e0,trial ECO round 2 on signoff-05's layout with buffers beside unresizable drivers (160 buffers; extraction after),-2.375,-44.94,-0.111,,43,,
+eco3,c3bf520,trial ECO round 2 on signoff-05's layout with buffers only on missing outputs at the pin (43 buffers; extraction after),-0.962,-6.09,-0.109,,40,,

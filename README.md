@@ -81,7 +81,9 @@ What changed in this build:
 Next, from the records: buffer in the ECO the drivers that cannot be
 resized (a first trial, eco2 in runs/backend-12-release-build.rst, made
 setup worse at -2.375 ns, since it put buffers at the SRAMs' corners; the
-corrected version is on branch `eco-buffer`, not yet routed), repair the shift crossing's hold from the shift constraints, balance
+corrected version on branch `eco-buffer`, run eco3, read -0.962 ns of setup
+and -0.109 ns of hold on its extraction, and was not taken to sign-off),
+repair the shift crossing's hold from the shift constraints, balance
 the tree (branch `clock-tree-2`), widen the Metal1 feeds for EM, and keep
 signal routes off the straps at the east spine.
 
