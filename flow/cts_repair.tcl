@@ -221,6 +221,105 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 957 "$splits clock split buffers inserted"
 
+# ------------------------------------------------------------ spread leaves
+# The ingress buffer groups spread over most of the die (the 145 registers of
+# u_peer_ingress.g_buffer[0] over 2.1 x 1.0 mm in signoff-06), and the
+# builder's leaves there drive registers up to 800 um apart: clock pin slews
+# up to 883 ps at typical against 150. Each leaf net whose registers span
+# more than 150 um (half perimeter) is cut at its widest gaps into groups
+# within that span. The group nearest the leaf buffer stays on it, and each
+# other group gets a buffer of its own at its centre, which the repair below
+# legalizes.
+proc leaf_span {members} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc leaf_groups {members limit} {
+  if {[llength $members] < 2 || [leaf_span $members] <= $limit} { return [list $members] }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $members]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                 [leaf_groups [lrange $sorted $cut end] $limit]]
+}
+
+set leaf_limit [expr {150 * [$block getDbUnitsPerMicron]}]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set spread_nets 0
+set spread_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set members {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![string match sg13g2_*df* [[$load getMaster] getName]]} {
+      # the builder's dummy loads drive nothing
+      if {[[$load getMaster] getName] eq "sg13g2_inv_1" || [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        set output [lindex [lmap out [$load getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0]
+        if {$output ne "" && [$output getNet] eq "NULL"} continue
+      }
+      set leaf 0
+      break
+    }
+    lassign [clock_centre $load] x y
+    lappend members [list $x $y $iterm]
+  }
+  if {!$leaf || [llength $members] < 2 || [leaf_span $members] <= $leaf_limit} continue
+
+  lassign [clock_centre [$driver getInst]] dx dy
+  set groups [leaf_groups $members $leaf_limit]
+  set nearest 0
+  set best ""
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set cx [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} continue
+    set group [lindex $groups $index]
+    set cx [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set name clock_spread_[$net getId]_$index
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set spread_net [odb::dbNet_create $block $name]
+    $spread_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $spread_net
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $spread_net
+    }
+    move_beside $buffer $cx $cy
+    incr spread_buffers
+  }
+  incr spread_nets
+}
+global_connect
+utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added"
+
 # ------------------------------------------------------------ leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]
 foreach clock_name {clk pclk} {

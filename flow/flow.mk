@@ -24,7 +24,7 @@ FLOW_SYNTH_HOOKS     := $(FLOW_OUT)/settings-synthesis $(FLOW_OUT)/settings-macr
 FLOW_FLOORPLAN_HOOKS := $(FLOW_OUT)/settings-floorplan $(FLOW_OUT)/settings-routing-layers \
                         flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/parasitics.tcl \
                         flow/tracks.tcl flow/taps.tcl
-FLOW_PLACE_HOOKS     := $(FLOW_OUT)/settings-placement flow/scan_stitch.tcl flow/test_tree.tcl flow/pins.tcl flow/global_place.tcl flow/resize.tcl flow/place_repair.tcl
+FLOW_PLACE_HOOKS     := $(FLOW_OUT)/settings-placement flow/scan_stitch.tcl flow/scan_restitch.tcl flow/test_tree.tcl flow/pins.tcl flow/global_place.tcl flow/resize.tcl flow/place_repair.tcl
 
 .PHONY: synth floorplan place place-ci check-floorplan layout-image flow-clean
 

@@ -1,6 +1,8 @@
 # ============================================================================
-# global_place.tcl : free the test trees after global placement
+# global_place.tcl : restitch scan and free the test trees
 # ============================================================================
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 set block [ord::get_db_block]
 set freed 0

@@ -20,7 +20,10 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-repair_design -match_cell_footprint
+# Each full route below gives some nets new detours round the SRAM rows, so
+# slew and load are repaired with 20% to spare. In signoff-06 the flop of
+# the worst path read 0.40 pF here and 0.46 pF extracted, against 0.30.
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
 detailed_placement
 
@@ -41,7 +44,7 @@ puts "route_repair: after the first full route"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
 detailed_placement
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)

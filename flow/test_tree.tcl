@@ -40,6 +40,12 @@ proc group_by_location {items strip size} {
 foreach port_name {test_se test_mode} {
   set root [[$block findBTerm $port_name] getNet]
 
+  # Below the port's input buffer, once placement has added one
+  set port_loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $port_loads] == 1 && [string match input* [[[lindex $port_loads 0] getInst] getName]]} {
+    set root [[[lindex $port_loads 0] getInst] findITerm X] getNet]
+  }
+
   # every load as {iterm {x y}}
   set loads {}
   foreach iterm [$root getITerms] {
