@@ -66,10 +66,10 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # ------------------------------------------------------------ last repairs on the routed database
 # The stage leaves its result as the flow's 5_route.odb, which the finish
 # stage reads.
-# One round by default. make eco ECO_ROUNDS=2 repairs again on the first
-# round's extraction, which has not been run since every round routes the
-# trunk nets again.
-ECO_ROUNDS ?= 1
+# Two rounds: the second repairs on the first round's own extraction,
+# since the first round's new buffers and rerouted trunks change the
+# wires that it was repaired on.
+ECO_ROUNDS ?= 2
 
 $(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl $(FLOW_OUT)/dce_flow.sdc
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb

@@ -120,36 +120,43 @@ if {$::env(ECO_STEP) ne "route"} {
   global_route -start_incremental
 
   # ------------------------------------------------------------ slew, load, setup and hold
+  # The output pin that drives each slew or load violator, from the report
+  proc eco_violating_drivers {pass} {
+    set block [ord::get_db_block]
+    set log   $::env(LOG_DIR)/5_4_eco$::env(ECO_ROUND)_electrical.log
+    tee -file $log {report_check_types -max_slew -max_capacitance -violators}
+    set channel [open $log]
+    set lines [split [read $channel] \n]
+    close $channel
+    set drivers [dict create]
+    foreach line $lines {
+      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set cut  [string last / $name]
+      set inst NULL
+      foreach candidate [list [string range $name 0 [expr {$cut - 1}]] [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} break
+      }
+      if {$inst eq "NULL"} { utl::error FLW 970 "ECO: no instance for the violator $name" }
+      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+    return $drivers
+  }
+
   # Drivers over the slew or load limit take the next larger drive of their
   # own function, a few passes over the violators
   proc eco_upsize_drivers {} {
-    set block [ord::get_db_block]
-    set log   $::env(LOG_DIR)/5_4_eco$::env(ECO_ROUND)_electrical.log
     for {set pass 1} {$pass <= 4} {incr pass} {
-      tee -file $log {report_check_types -max_slew -max_capacitance -violators}
-      set channel [open $log]
-      set lines [split [read $channel] \n]
-      close $channel
-      set drivers [dict create]
-      foreach line $lines {
-        if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-        set cut  [string last / $name]
-        set inst NULL
-        foreach candidate [list [string range $name 0 [expr {$cut - 1}]] [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]] {
-          set inst [$block findInst $candidate]
-          if {$inst ne "NULL"} break
-        }
-        if {$inst eq "NULL"} { utl::error FLW 970 "ECO: no instance for the violator $name" }
-        set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
-      }
+      set drivers [eco_violating_drivers $pass]
       set swapped 0
-      dict for {name inst} $drivers {
+      dict for {name driver} $drivers {
+        set inst [$driver getInst]
         if {[$inst isDoNotTouch]} continue
-      if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+        if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
         foreach larger {2 4 8 16} {
           if {$larger <= $size} continue
           set master [[ord::get_db] findMaster $base$larger]
@@ -163,24 +170,61 @@ if {$::env(ECO_STEP) ne "route"} {
     }
   }
 
+  # A driver still over the limit at its largest drive (xnor2_1, a22oi_1,
+  # the hold delay cells, SRAM outputs) hands its loads to an
+  # sg13g2_buf_8 placed at its output pin, which then drives the long wire.
+  # Only that output is buffered: in a trial on signoff-05's layout,
+  # buffering every output of such a cell at its origin put 128 buffers on
+  # SRAM read data at the macro corners.
+  proc eco_buffer_drivers {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set added 0
+    dict for {name driver} [eco_violating_drivers buffer] {
+      set inst [$driver getInst]
+      set net  [$driver getNet]
+      if {[$inst isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
+      set box [$driver getBBox]
+      set buffer [odb::dbInst_create $block $master eco_buffer_[$inst getId]]
+      set load_net [odb::dbNet_create $block eco_buffer_[$inst getId]]
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    global_connect
+    utl::info FLW 974 "ECO: $added buffers at drivers that cannot be resized further"
+  }
+
   # The resizer sees no wire on a net that it makes (EST-0027). Fanout
   # buffers from repair_design came out of the route with up to 0.55 pF
   # under a buf_1, and setup went from -2.301 to -2.937 ns on the release
   # build (backend-07). Every round therefore makes no new signal net except
   # hold buffers, which sit beside their loads.
-  # Cells on clock nets keep their masters during the setup repair, so that
-  # the tree keeps the balance it was built with.
+  # The tree's own cells keep their masters during the setup repair, so that
+  # the tree keeps the balance it was built with. Registers are only loads
+  # of the tree and may be resized: held as well in signoff-06, the flop of
+  # the worst path kept its sg13g2_sdfrbpq_1 under 462.5 fF.
   set frozen 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
       [$iterm getInst] setDoNotTouch 1
       incr frozen
     }
   }
   if {$frozen == 0} { utl::error FLW 972 "ECO: no clock net found to hold" }
-  utl::info FLW 973 "ECO: $frozen clock pins' cells held"
+  utl::info FLW 973 "ECO: $frozen clock tree cells held"
   eco_upsize_drivers
+  eco_buffer_drivers
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
@@ -188,7 +232,9 @@ if {$::env(ECO_STEP) ne "route"} {
   # (RSZ-3009), so the hold is released first
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
+    }
   }
   repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 

@@ -38,7 +38,14 @@ foreach inst [$block getInsts] {
   incr cut
 }
 
-# Buffers left driving nothing, from repairs of the old links
+# Buffers left driving nothing, from repairs of the old links. The test
+# trees are still held from placement, so they are freed first.
+foreach inst [$block getInsts] {
+  if {[regexp {^(test_se|test_mode)_tree_} [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+  if {[regexp {^(test_se|test_mode)_tree_} [$net getName]]} { $net setDoNotTouch 0 }
+}
 set removed 0
 for {set pass 0} {$pass < 20} {incr pass} {
   set dangling {}
@@ -70,10 +77,12 @@ foreach port_name {test_se test_mode} {
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[restitch_is_buffer $inst]} {
+        $inst setDoNotTouch 0
         lappend tree $inst
         lappend pending [[$inst findITerm X] getNet]
       } else {
