@@ -516,3 +516,55 @@ specification as read.
 The two-stage read keeps the read semantics, the APB protocol and every figure
 of the requirements, but its timing budget and its tests are not yet specified
 (S1 and S2), and the other findings are of low severity.
+
+3.3 Status
+----------
+
+The status of findings S1 and S3 to S6 after the revision of
+"Troutdale-DCE Specification" and "Troutdale-DCE Interface" is listed
+below. Figures come from signoff-06, the sign-off of the build at
+``4e8b095``, whose RTL is that of ``5d665f7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - No.
+     - Status
+   * - S1
+     - Partly fixed. Section 10.2 gives the placed positions of the collar
+       signatures, the four group words, the signature word, their clock
+       gates, the read data and ``bus_addr``. Section 13.5 gives every path
+       of the read, the address and load-enable paths included, with its
+       longest hop, the wire that the hop takes by section 13.4 and its slack
+       at slow in func and bist mode. Section 9.2 states that the stages take
+       their address from ``bus_addr``, a core-domain register, so those
+       paths are no crossing, and that the two-cycle exception runs only from
+       the 512 collar signature flops to the 14 fail bits. Open: the address
+       path to the signature word misses by 0.026 ns in signoff-06
+       (``bus_addr[4]`` to ``sig_word[22]``), and no stage has been added.
+   * - S3
+     - Fixed in "Troutdale-DCE Interface", section 3.1, as the RTL
+       behaves. Only an aligned read of 0x080 to 0x0BC loads the stages and
+       is answered after three cycles. An unaligned read in 0x080 to 0x0BF is answered once,
+       after one cycle, with ``apb_slverr`` and read data 0, and loads
+       nothing.
+   * - S4
+     - Fixed. Sections 9.1 and 10.1 give the synthesis of ``5d665f7`` in
+       signoff-06: 41,401 cells, 8,544 flops and 0.839 mm2 (53.1% of the
+       fixed core), 1,068 flops per chain and 42.7 us per load. The scan
+       shift check of signoff-06 found 8 chains of 1,068. Section 15 gives
+       the coverage check of signoff-06 (1,392 lines and 551 branches).
+       ``b83804a`` does not contain ``5d665f7``, so its figure is no longer
+       quoted.
+   * - S5
+     - Fixed in section 15.1. The 1.702 ns miss was that of signoff-05 on
+       ``5c4e1d1``. In signoff-06 the read data have 0.009 ns of slack at
+       slow in func and bist mode, the group words 0.135 ns and the
+       signature word -0.026 ns (section 13.5).
+   * - S6
+     - Fixed in section 8.3. The count starts at the edge that ends the
+       access cycle of the BIST_START write (edge 0), and DONE rises at edge
+       5,132, as the RTL gives. The parts now include the start cycle in
+       which the sequencer leaves idle: 1 + 1 + 5,120 + 8 + 1 + 1 = 5,132.
+       The testbench of signoff-06 checks no exact count.

@@ -255,8 +255,13 @@ data 0. A write to a read-only register gets ``apb_slverr`` and has no
 effect. An idle-only write while STATUS.BUSY is 1 gets ``apb_slverr`` and has
 no effect. Unused bits read 0 and ignore writes. Every access is answered one
 core cycle after it is made, except bitmap accesses, which wait for the
-bitmap (section 3.5), and reads of BIST_SIG, which are answered exactly three
-core cycles after they are made. The register map is listed below.
+bitmap (section 3.5), and aligned reads of BIST_SIG (0x080 to 0x0BC), which
+are answered exactly three core cycles after they are made. Only such a read
+loads the two register stages of the signature read ("Troutdale-DCE
+Specification", section "Memory BIST"). An unaligned read inside 0x080 to
+0x0BF is answered once, one core cycle after it is made, with
+``apb_slverr`` and read data 0. It does not load the stages, so no second
+response follows it. The register map is listed below.
 
 ========  ==================  ===========  ===========  =======================
 Address   Name                Access       Reset        Fields

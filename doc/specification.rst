@@ -600,10 +600,28 @@ presented before ``bist_mode`` rose.
 ---------------------
 
 BIST_START is accepted only while BIST_READY is 1 and BUSY is 0, and is
-refused with ``apb_slverr`` otherwise. DONE rises 5,132 core cycles (41 us)
-after the start: one clear cycle, 5,120 March operations, 8 cycles to drain
-the last reads, a compare and a report cycle (section 9.2). If ``bist_mode``
-falls during a run, the run stops with BIST_STATUS.DONE at 0.
+refused with ``apb_slverr`` otherwise. A run is counted in core clock edges
+from the edge that ends the access cycle of the BIST_START write (edge 0).
+The events of a run are listed below.
+
+======  =====================================================================
+Edge    Event
+======  =====================================================================
+0       BIST_START write made, start pulse registered
+1       sequencer leaves idle, BIST_STATUS.RUNNING rises, clear cycle
+2       first March operation
+5,122   drain of the last reads (8 cycles)
+5,130   compare cycle
+5,131   fail bits loaded, report cycle
+5,132   BIST_STATUS.DONE set and FAIL loaded, RUNNING falls
+5,133   ``stat_bist_done`` and ``stat_bist_fail`` follow, IRQ_STATUS.BIST_DONE
+        set
+======  =====================================================================
+
+DONE therefore rises 5,132 core cycles (41 us) after edge 0: the start
+cycle, the clear cycle, 5,120 March operations, 8 drain cycles, the compare
+cycle and the report cycle. If ``bist_mode`` falls during a run, the run
+stops with BIST_STATUS.DONE at 0.
 
 When ``bist_mode`` falls the engine is idle with CLONE at 0, and the sweep
 runs again only after a new write of CLONE from 0 to 1. The BIST results
@@ -621,8 +639,10 @@ core reset (section 7.1).
 
 Scan is full. Every flop in the core and APB domains is a scan flop, stitched
 into 8 chains whose lengths differ by at most one, ordered by location after
-placement. With 8,376 flops a chain holds 1,047, and a load at 25 MHz takes
-about 42 us. ``scan_in[7:0]`` and ``scan_out[7:0]`` are ports of the RTL, and
+placement. The synthesis of the frozen RTL (``5d665f7``) in signoff-06 has
+8,544 flops, so a chain holds 1,068, and a load at 25 MHz takes 42.7 us.
+The scan shift check of signoff-06 found 8 chains of 1,068 in the final
+netlist. ``scan_in[7:0]`` and ``scan_out[7:0]`` are ports of the RTL, and
 ``test_se`` is the shift enable and the test enable of all clock gates. In
 ``test_mode`` the APB domain is clocked from ``clk`` through
 ``dce_clock_mux``, and the reset synchronizers are bypassed so that the tester
@@ -668,7 +688,12 @@ reaches its signature four cycles after it is issued, and the drain lasts
 eight, so the signatures are held for four cycles before the
 load. The timing constraints therefore give the path from the signature
 registers to the fail bits two cycles, and the BIST fault bench checks at
-every load that no signature changed in the cycle before.
+every load that no signature changed in the cycle before. The exception
+ends at the fail bits. It covers the paths from the 512 collar signature
+flops (twelve registers of 32 bits and two of 64) to the 14 fail bits
+(``u_mbist.macro_fail``) and no others, in the func and bist modes, and
+the shift mode has no such exception. The group words, the signature word
+and the read data below are therefore timed in one cycle.
 
 Firmware reads the signatures as BIST_SIG words. The 384 signature bits of
 the two-port macros come from collars spread over the macro rows, so the read
@@ -688,10 +713,18 @@ Edge  Register        Content
 
 The group words take the signatures of the access cycle, so the read has the
 ordering of any other register read and only its answer is two cycles later.
-The bridge holds the address until the response, and the stages are loaded
-only by a read of BIST_SIG. Every path of the read is register to register,
-and the path from the register bus to the read data holds only the address
-decode.
+The stages are loaded only by an aligned read of BIST_SIG. The decode of
+that read in the access cycle opens the clock gate of the group words for
+edge 1, and the same decode registered opens the gate of the signature word
+for edge 2.
+Both stages take their address from ``bus_addr`` of the bridge's core half,
+a core-domain register that is loaded when the core accepts the access and
+held until the response. Their address paths are therefore one-cycle paths
+of ``clk`` and no crossing, because the crossing ends at ``bus_addr``
+(section 6.2). Every path of the read is register to register, and the path
+from the register bus to the read data holds only the address decode. The
+placement of the stages is given in section 10.2 and their budgets in
+section 13.5.
 
 
 10 Floorplan
@@ -702,17 +735,18 @@ decode.
 
 The outline is a 3:2 rectangle at 53% starting utilization of standard cells
 and macros over the core. The fourteen macros take
-12 x 150,650 + 2 x 150,102 = 2,108,006 um2. Synthesis of the frozen RTL gives
-0.827 mm2 of standard cells (41,082 cells, of which 8,382 flops counted as
-their scan twins, with the 8,438 synthesis buffers left out because the
-floorplan removes them), so the core area is
+12 x 150,650 + 2 x 150,102 = 2,108,006 um2. The synthesis of the frozen RTL
+(``5d665f7``) in signoff-06 gives 0.839 mm2 of standard cells (41,401 cells,
+of which 8,544 flops counted as their scan twins, with the 8,436 synthesis
+buffers left out because the floorplan removes them), so a core at 53% takes
 
-    (2.108 + 0.827) / 0.53 = 5.54 mm2,
+    (2.108 + 0.839) / 0.53 = 5.56 mm2.
 
-and a 3:2 core of that area, rounded up to whole rows (3.78 um) and whole
-sites (0.48 um), is 2,886.24 x 1,924.02 um. The die adds a margin of
-10.08 um on each side in x and 11.34 um in y. The outline is fixed at these
-figures from the RTL freeze on:
+The core is a 3:2 rectangle of 2,886.24 x 1,924.02 um, in whole rows
+(3.78 um) and whole sites (0.48 um), which is 5.553 mm2. It holds the
+synthesis of signoff-06 at 53.1%. The die adds a margin of 10.08 um on each
+side in x and 11.34 um in y. The outline is fixed at these figures from the
+RTL freeze on:
 
 =========  ==============================  ===============
 Outline    Extent (um)                     Area (um2)
@@ -764,6 +798,40 @@ west edge. Every macro has a 20 um halo without cells, so the 40 um gaps
 between columns carry only wires through all rows, and each 130 um channel
 keeps 90 um of rows for the capture flops, the slice logic and the delay cells
 of the macro inputs.
+
+The registers of the signature read (section 9.2) are placed by the placer
+and not by the floorplan. Their positions in the final database of
+signoff-06 are listed below, in um from the lower-left corner of the die,
+as the centre of each group of flops and its extent.
+
+==============================  =====  ============  ==============  ==============
+Registers                       Flops  Centre x, y   Extent in x     Extent in y
+==============================  =====  ============  ==============  ==============
+collars, stripe bank 0          128    1,257, 1,002  954 to 1,535    671 to 1,329
+collars, stripe bank 1          128    1,378, 1,006  1,121 to 1,626  675 to 1,340
+collars, reorder queue          128    1,865, 1,005  1,637 to 2,134  675 to 1,333
+collars, bitmap                 128    1,398, 1,661  1,117 to 1,687  1,624 to 1,707
+group word 0, words 0 to 3      32     1,606, 1,356  1,306 to 1,956  1,276 to 1,624
+group word 1, words 4 to 7      32     1,620, 1,384  1,411 to 1,866  1,276 to 1,631
+group word 2, words 8 to 11     32     1,850, 1,302  1,610 to 2,138  1,283 to 1,321
+group word 3, words 12 to 15    32     1,544, 1,636  1,359 to 1,709  1,616 to 1,673
+group word clock gate           1      1,730, 1,344
+signature word                  32     1,935, 1,628  1,767 to 2,117  1,616 to 1,639
+signature word clock gate       1      1,949, 1,624
+read data (``bus_rdata``)       32     2,010, 1,652  1,894 to 2,214  1,631 to 1,676
+register bus ``bus_addr``       12     2,403, 843    2,316 to 2,461  750 to 943
+==============================  =====  ============  ==============  ==============
+
+The collars of slices 0 and 1 lie in channel 1 and those of slices 2 and 3
+in channel 2. The placer has drawn them east, so that those of stripe
+bank 0 lie under the stripe bank 1 column, and the bitmap collars lie in
+the north band. The group words lie in channel 2 and the north band, 1.31
+to 2.14 mm from the west edge, around the gap between the stripe bank 1 and
+reorder columns. The signature word and the read data lie in the north band
+at the east end of the reorder column. The register bus of the APB bridge
+lies in the east spine level with row 2, 1.3 to 1.7 mm from the stages at
+the longest (section 13.5), so the address and load-enable paths are the
+longest paths of the read.
 
 10.3 Pins
 ---------
@@ -1034,6 +1102,83 @@ each stage under 3 ns of wire and repeaters at slow, which gives the two
 spine stages of section 6.3. The APB crossing is bounded at 8 ns (section
 6.2).
 
+13.5 Signature read
+-------------------
+
+Every stage of the signature read (section 9.2) is a path of one core cycle
+and has 7.75 ns at slow after the setup uncertainty. A flop's clock to
+output and setup take about 0.9 ns and a 4:1 mux two gates, about 0.5 ns,
+which leaves about 6.3 ns, or 1.7 mm of wire by the figure of section 13.4
+(3 ns per 0.8 mm, 3.75 ns/mm). The address comes from ``bus_addr`` of the
+bridge's core half and the load enable from the decode of the access on
+that register bus, so both start in the east spine (section 10.2).
+
+The clock takes part of this time. The stage registers sit behind clock
+gates of their own. On the worst paths of signoff-06 at slow, with the
+early and late derates, the group words capture at 1.86 to 1.87 ns, the
+signature word at 2.14 ns and the read data at 2.01 ns, while the collar
+launches at 2.54 ns and ``bus_addr`` at 2.49 to 2.51 ns. The collar path
+therefore loses 0.69 ns to the clock and the address paths 0.35 to
+0.64 ns. The group words' gate takes its enable at its own clock pin, at
+1.14 ns, and needs it 0.22 ns before that edge, so the load enable loses
+1.1 to 1.4 ns.
+
+The paths of the read are listed below, each with its longest placed hop
+(Manhattan distance between cell centres in the final database of
+signoff-06), the wire that this hop takes at 3.75 ns/mm, and the slack of
+its worst path in the sign-off timing of signoff-06 at slow. The slack is
+the same in func and bist mode, because ``bist_mode`` enters the logic only
+through its synchronizer.
+
+==================================  =======  ======  =========  ===========================
+Path                                Hop      Wire    Slack      Worst path (signoff-06)
+==================================  =======  ======  =========  ===========================
+collar to group word                1.39 mm  5.2 ns  3.145 ns   reorder slice 0 collar to
+                                                                ``group_word[80]``
+group word to signature word        1.01 mm  3.8 ns  3.034 ns   ``group_word[114]`` to
+                                                                ``sig_word[18]``
+signature word to read data         0.24 mm  0.9 ns  5.829 ns   ``sig_word[26]`` to
+                                                                ``bus_rdata[26]``
+address bits 3:2 to group words     1.73 mm  6.5 ns  0.135 ns   ``bus_addr[3]`` to
+                                                                ``group_word[11]``
+address bits 5:4 to signature word  1.34 mm  5.0 ns  -0.026 ns  ``bus_addr[4]`` to
+                                                                ``sig_word[22]``
+address to read data                1.47 mm  5.5 ns  0.009 ns   ``bus_addr[3]`` through the
+                                                                decode of the other
+                                                                registers to
+                                                                ``bus_rdata[18]``
+load enable to group word gate      1.31 mm  4.9 ns  0.228 ns   ``u_release.set_req``
+                                                                through the write checks,
+                                                                0.402 ns from
+                                                                ``bus_addr[8]``
+load enable to load register        1.12 mm  4.2 ns  1.441 ns   ``bus_wdata[5]`` through the
+                                                                write checks to
+                                                                ``signature_wait[0]``
+load register to word gate          0.26 mm  1.0 ns  6.237 ns   ``signature_wait[0]``
+answer to read data                 0.37 mm  1.4 ns  2.825 ns   ``signature_wait[1]`` to
+                                                                ``bus_rdata[20]``
+==================================  =======  ======  =========  ===========================
+
+Synthesis merges ``u_mbist.word_load`` with ``u_regs.signature_wait[0]``,
+the load register, since both register the same decode. The worst
+load-enable paths start at the release unit's bitmap set request and at the
+write data, which reach the decode only through the checks of writes. A
+read does not use those checks, but the paths are timed as they stand.
+
+The three data stages fit with 3.0 ns or more, although the worst collar
+flop drives 451 fF with 2.05 ns of clock to output. The address and
+load-enable paths keep the distance that the combinational read had, from
+the spine to channel 2 and the north band. The address path to the
+signature word misses by 0.026 ns and is one of the 18 setup misses of
+signoff-06. Its last mux gate, an ``sg13g2_nand2_1`` in channel 2, drives
+the 0.3 mm to ``sig_word[22]`` in the north band in 1.9 ns. By the wire
+figure alone the 1.73 mm hop to the group words would not fit either, and
+its buffered route leaves 0.135 ns. These paths are timed in one cycle
+although ``bus_addr`` is held for the whole access, because no exception is
+declared for them. The read data now meet timing (0.009 ns, against
+-1.702 ns in signoff-05), but the read is not shown to fit until the
+address path to the signature word passes.
+
 
 14 Protocol models
 ===============================================================================
@@ -1103,12 +1248,13 @@ ready and the latency measured as in section 5.1, and ``peak_start_ns`` and
 20.13 or 20.17 ns to sweep the phase between the clocks.
 
 Coverage is counted over all runs together. They reach every line and every
-branch of the RTL except the four cases excluded below, 1,378 lines and 549
-branches in all (``signoff run --only design,bench,coverage,mutants`` at
-commit ``b83804a``). The window run clones the two chunks on either side of
-the boundary between the bitmap macros (chunks 32,767 and 32,768, after
-32,767 preset chunks), so that the sweep reads chunk bits from both macros and
-the release sets them in both. The framing run repeats the host framing
+branch of the RTL except the four cases excluded below, 1,392 lines and 551
+branches in all, in the coverage check of signoff-06. That run was built
+at commit ``4e8b095``, whose RTL and testbench are those of ``5d665f7``.
+The window run clones the two chunks on either side of the boundary between
+the bitmap macros (chunks 32,767 and 32,768, after 32,767 preset chunks), so
+that the sweep reads chunk bits from both macros and the release sets them
+in both. The framing run repeats the host framing
 errors with ``spw_ready`` at 20%, so that the zero padding of an early sector
 waits for space in the host beat buffer.
 
@@ -1171,7 +1317,11 @@ reason in the commit: ``5c4e1d1`` issues a rebuilt sector's first stripe
 bank read in the cycle of its grant, as a direct sector's reorder read is,
 after ``test=latency`` measured 12 cycles against the 11 of section 5.2.
 ``5d665f7`` registers the BIST signature read in two stages (section 9.2),
-after the release build's sign-off missed setup by 1.702 ns on the
-combinational signature mux between ``bus_addr`` and ``bus_rdata``. The RTL
-is frozen at ``5d665f7``. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+after signoff-05, the sign-off of the release build of ``5c4e1d1``, missed
+setup by 1.702 ns at slow in func and bist mode on the combinational
+signature mux between ``bus_addr`` and ``bus_rdata`` (``bus_addr[3]`` to
+``bus_rdata[18]``). In signoff-06, the first sign-off of ``5d665f7``, the
+read data have 0.009 ns of slack at slow in both modes, the group words
+0.135 ns and the signature word -0.026 ns (section 13.5). The RTL is frozen
+at ``5d665f7``. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
