@@ -226,10 +226,12 @@ utl::info FLW 957 "$splits clock split buffers inserted"
 # u_peer_ingress.g_buffer[0] over 2.1 x 1.0 mm in signoff-06), and the
 # builder's leaves there drive registers up to 800 um apart: clock pin slews
 # up to 883 ps at typical against 150. Each leaf net whose registers span
-# more than 150 um (half perimeter) is cut at its widest gaps into groups
+# more than 100 um (half perimeter) is cut at its widest gaps into groups
 # within that span. The group nearest the leaf buffer stays on it, and each
-# other group gets a buffer of its own at its centre, which the repair below
-# legalizes.
+# other group gets a leaf buffer of its own at its centre, driven from the
+# same net as the first, so that every register keeps its depth in the
+# tree. A leaf buffer more than 100 um from its nearest group moves to it.
+# The repair below legalizes them.
 proc leaf_span {members} {
   set xs [lmap member $members {lindex $member 0}]
   set ys [lmap member $members {lindex $member 1}]
@@ -255,10 +257,11 @@ proc leaf_groups {members limit} {
                  [leaf_groups [lrange $sorted $cut end] $limit]]
 }
 
-set leaf_limit [expr {150 * [$block getDbUnitsPerMicron]}]
+set leaf_limit [expr {100 * [$block getDbUnitsPerMicron]}]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set spread_nets 0
 set spread_buffers 0
+set spread_moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -280,7 +283,7 @@ foreach net [$block getNets] {
     lassign [clock_centre $load] x y
     lappend members [list $x $y $iterm]
   }
-  if {!$leaf || [llength $members] < 2 || [leaf_span $members] <= $leaf_limit} continue
+  if {!$leaf || [llength $members] == 0} continue
 
   lassign [clock_centre [$driver getInst]] dx dy
   set groups [leaf_groups $members $leaf_limit]
@@ -294,8 +297,16 @@ foreach net [$block getNets] {
     if {$best eq "" || $distance < $best} {
       set best $distance
       set nearest $index
+      set near_x $cx
+      set near_y $cy
     }
   }
+  if {[llength $groups] == 1 && $best <= $leaf_limit} continue
+  if {$best > $leaf_limit} {
+    move_beside [$driver getInst] $near_x $near_y
+    incr spread_moved
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
   for {set index 0} {$index < [llength $groups]} {incr index} {
     if {$index == $nearest} continue
     set group [lindex $groups $index]
@@ -305,7 +316,7 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set spread_net [odb::dbNet_create $block $name]
     $spread_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $spread_net
     foreach member $group {
       set iterm [lindex $member 2]
@@ -318,7 +329,7 @@ foreach net [$block getNets] {
   incr spread_nets
 }
 global_connect
-utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added"
+utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added, $spread_moved moved to their registers"
 
 # ------------------------------------------------------------ leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]
