@@ -249,6 +249,11 @@ module dce_tb;
   real pclk_half_ns = 10.0;
   real pclk_phase_ns = 3.3;
 
+  // Added once to the next low phase of pclk, to move the phase between the
+  // clocks
+  real pclk_stretch_ns = 0.0;
+  int  pclk_stretches  = 0;
+
   initial begin
     real period_ns;
     int  pclk_ps;
@@ -276,6 +281,11 @@ module dce_tb;
     forever begin
       #(pclk_half_ns);
       pclk = ~pclk;
+      if (!pclk && pclk_stretch_ns > 0.0) begin
+        pclk_stretches = pclk_stretches + 1;
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -1464,11 +1474,13 @@ module dce_tb;
 
   initial begin : apb_latency
     int edges;
+    int stretches;
     bit waiting;
     bit first;
-    edges   = 0;
-    waiting = 1'b0;
-    first   = 1'b0;
+    edges     = 0;
+    stretches = 0;
+    waiting   = 1'b0;
+    first     = 1'b0;
     forever begin
       @(posedge pclk);
       if (presetn !== 1'b1) begin
@@ -1484,14 +1496,16 @@ module dce_tb;
             waiting = 1'b0;
             if (apb_slverr !== 1'b1 && first) begin
               first_latencies.push_back(edges);
-            end else if (apb_slverr !== 1'b1 && edges < apb_latency_min) begin
+            end else if (apb_slverr !== 1'b1 && edges < apb_latency_min
+                         && pclk_stretches == stretches) begin
               apb_latency_min = edges;
             end
           end
         end else if (apb_sel === 1'b1 && apb_enable === 1'b0) begin
-          waiting = 1'b1;
-          edges   = 0;
-          first   = (presetn_edges == 2) && (rst_n === 1'b1);
+          waiting   = 1'b1;
+          edges     = 0;
+          stretches = pclk_stretches;
+          first     = (presetn_edges == 2) && (rst_n === 1'b1);
         end
       end
     end
@@ -1508,6 +1522,220 @@ module dce_tb;
       fail("no APB access started in the first pclk cycle after presetn");
     end
   endfunction
+
+  // ------------------------------------------------------------ edge log
+  // Times of the recent edges of both clocks, so that a crossing can be
+  // counted in edges of either clock once an access has completed.
+  localparam int EDGE_LOG = 512;
+
+  longint  core_edges = 0;
+  longint  pclk_edges = 0;
+  realtime core_edge_time [0:EDGE_LOG-1];
+  realtime pclk_edge_time [0:EDGE_LOG-1];
+
+  // core edges before the pclk edge that samples the setup phase, and the
+  // pclk edge that samples apb_ready
+  longint  access_setup_edge = 0;
+  longint  access_ready_pclk = 0;
+  int      access_setups     = 0;
+  int      access_readies    = 0;
+
+  // pclk stretch applied once inside the next access, after its setup phase
+  real     access_stretch_ns = 0.0;
+
+  always @(posedge clk) begin
+    core_edges = core_edges + 1;
+    core_edge_time[core_edges % EDGE_LOG] = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edges = pclk_edges + 1;
+    pclk_edge_time[pclk_edges % EDGE_LOG] = $realtime;
+    if (apb_sel === 1'b1 && apb_enable === 1'b0) begin
+      access_setup_edge = core_edges;
+      access_setups = access_setups + 1;
+      if (access_stretch_ns > 0.0) begin
+        pclk_stretch_ns = access_stretch_ns;
+        access_stretch_ns = 0.0;
+      end
+    end
+    if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1) begin
+      access_ready_pclk = pclk_edges;
+      access_readies = access_readies + 1;
+    end
+  end
+
+  // ------------------------------------------------------------ status pin edges
+  // Sampled at the falling edge, so each change is stamped with the core
+  // edge that made it.
+  longint irq_change_edge  = 0;
+  int     irq_changes      = 0;
+  longint busy_rise_edge   = 0;
+  longint busy_fall_edge   = 0;
+  longint bist_done_edge   = 0;
+  logic   irq_seen         = 1'b0;
+  logic   busy_seen        = 1'b0;
+  logic   bist_done_seen   = 1'b0;
+
+  // clear cycle of the last BIST run, -1 while the signatures hold their
+  // reset value
+  longint march_start      = -1;
+
+  always @(negedge clk) begin
+    if (stat_irq !== irq_seen) begin
+      irq_change_edge = core_edges;
+      irq_changes = irq_changes + 1;
+      irq_seen = stat_irq;
+    end
+    if (stat_busy !== busy_seen) begin
+      if (stat_busy === 1'b1) begin
+        busy_rise_edge = core_edges;
+      end else begin
+        busy_fall_edge = core_edges;
+      end
+      busy_seen = stat_busy;
+    end
+    if (stat_bist_done === 1'b1 && bist_done_seen !== 1'b1) begin
+      bist_done_edge = core_edges;
+    end
+    bist_done_seen = stat_bist_done;
+    if (rst_n !== 1'b1) begin
+      march_start = -1;
+    end
+  end
+
+  // Index of the first pclk edge after core edge edge_number, or -1 when the
+  // log no longer holds it or when edges of the two clocks fall together.
+  function automatic longint pclk_after(input longint edge_number);
+    realtime at;
+    longint  index;
+    if (edge_number > core_edges || edge_number <= core_edges - EDGE_LOG) begin
+      return -1;
+    end
+    at = core_edge_time[edge_number % EDGE_LOG];
+    index = pclk_edges + 1;
+    while (index - 1 > pclk_edges - EDGE_LOG && index > 1
+           && pclk_edge_time[(index - 1) % EDGE_LOG] > at) begin
+      index = index - 1;
+    end
+    if (index - 1 <= pclk_edges - EDGE_LOG || index > pclk_edges) begin
+      return -1;
+    end
+    if (pclk_edge_time[index % EDGE_LOG] - at < 0.01
+        || (index > 1 && at - pclk_edge_time[(index - 1) % EDGE_LOG] < 0.01)) begin
+      return -1;
+    end
+    return index;
+  endfunction
+
+  // ------------------------------------------------------------ crossing delays
+  // The core makes an access a fixed number of core edges after the pclk
+  // edge that samples its setup phase, and apb_ready follows the answer edge
+  // by a fixed number of pclk edges, once the bridge has been idle for a few
+  // pclk cycles. Writes to IRQ_ENABLE give both numbers, because stat_irq
+  // changes at the edge after the access cycle, which is also the answer edge.
+  int  request_edges   = -1;
+  int  answer_edges    = -1;
+  int  crossing_writes = 0;
+  int  phase_step      = 0;
+  bit  irq_enable_bit  = 1'b0;
+
+  // Stretches pclk so that the next access has its setup phase sampled
+  // phase_ns after a clk edge, and never at one. A second stretch inside
+  // the access moves the later pclk edges against the answer edge, so that
+  // an answer one core cycle early or late would move apb_ready.
+  task automatic apb_phase(input real phase_ns);
+    real     period;
+    real     offset;
+    real     stretch;
+    real     spread;
+    repeat (6) @(posedge pclk);
+    period  = 2.0 * clk_half_ns;
+    offset  = $realtime + 4.0 * pclk_half_ns - core_edge_time[core_edges % EDGE_LOG];
+    stretch = phase_ns - offset;
+    stretch = stretch - period * $floor(stretch / period);
+    spread  = real'(phase_step) * 0.381966;
+    spread  = spread - $floor(spread);
+    spread  = period * (0.025 + 0.45 * spread) - phase_ns;
+    spread  = spread - 0.5 * period * $floor(spread / (0.5 * period));
+    #(DRIVE_NS);
+    pclk_stretch_ns   = stretch;
+    access_stretch_ns = spread + 0.5 * period * real'(phase_step % 5);
+  endtask
+
+  // Setup phases spread over the clk period, away from both clk edges
+  function automatic real next_phase();
+    real period;
+    real spread;
+    period = 2.0 * clk_half_ns;
+    spread = real'(phase_step) * 0.618034;
+    spread = spread - $floor(spread);
+    phase_step = phase_step + 1;
+    return period * (0.025 + 0.45 * spread + 0.5 * real'(phase_step % 2));
+  endfunction
+
+  // One IRQ_ENABLE write that turns bit enable_bit of stat_irq on or off
+  task automatic crossing_write(input logic [31:0] enable_bit, input string what);
+    int     changes;
+    int     setups;
+    int     readies;
+    longint access;
+    longint answer;
+    int     request_delay;
+    int     answer_delay;
+    apb_phase(next_phase());
+    changes = irq_changes;
+    setups  = access_setups;
+    readies = access_readies;
+    irq_enable_bit = ~irq_enable_bit;
+    apb_wr(REG_IRQ_ENABLE, irq_enable_bit ? enable_bit : 32'd0);
+    #(DRIVE_NS);
+    if (access_setups != setups + 1 || access_readies != readies + 1) begin
+      fail($sformatf("%s: IRQ_ENABLE write seen with %0d setup and %0d ready edges", what,
+                     access_setups - setups, access_readies - readies));
+      return;
+    end
+    if (irq_changes != changes + 1 || stat_irq !== irq_enable_bit) begin
+      fail($sformatf("%s: stat_irq %b changed %0d times after IRQ_ENABLE %0d", what, stat_irq,
+                     irq_changes - changes, irq_enable_bit));
+      return;
+    end
+    access = irq_change_edge - 1;
+    answer = pclk_after(access + 1);
+    if (answer < 0) begin
+      fail($sformatf("%s: the answer edge of an IRQ_ENABLE write cannot be placed", what));
+      return;
+    end
+    request_delay = int'(access - access_setup_edge);
+    answer_delay  = int'(access_ready_pclk - answer);
+    if (crossing_writes == 0) begin
+      request_edges = request_delay;
+      answer_edges  = answer_delay;
+      $display("%s: access cycle %0d core edges after the setup sample, apb_ready %0d pclk edges after the first one past the answer edge",
+               what, request_edges, answer_edges);
+    end else if (request_delay != request_edges || answer_delay != answer_edges) begin
+      fail($sformatf("%s: IRQ_ENABLE write made %0d core edges after its setup and answered %0d pclk edges late, earlier writes %0d and %0d",
+                     what, request_delay, answer_delay, request_edges, answer_edges));
+    end
+    crossing_writes = crossing_writes + 1;
+  endtask
+
+  // Needs an IRQ_STATUS bit set in enable_bit, and leaves IRQ_ENABLE at 0
+  task automatic crossing_calibrate(input logic [31:0] enable_bit, input int count,
+                                    input string what);
+    apb_wr(REG_IRQ_ENABLE, 32'd0);
+    wait_clk(4);
+    irq_enable_bit = 1'b0;
+    if (stat_irq !== 1'b0) begin
+      fail($sformatf("%s: stat_irq %b with IRQ_ENABLE 0", what, stat_irq));
+    end
+    repeat (count) begin
+      crossing_write(enable_bit, what);
+    end
+    if (irq_enable_bit) begin
+      crossing_write(enable_bit, what);
+    end
+  endtask
 
   task automatic apb_call(input int check, input bit write, input logic [11:0] addr,
                           input logic [31:0] wdata, input logic [31:0] mask,
@@ -2951,6 +3179,20 @@ module dce_tb;
     presetn_mid_access(0);
     presetn_mid_access(1);
 
+    // each reset in the extra cycles of a BIST_SIG read
+    inject_orphan_source();
+    wait_drive_idle(2000);
+    wait_clk(10);
+    build_signature_model();
+    crossing_calibrate(32'h2, 8, "reset");
+    signature_read(12, "BIST_SIG read before the resets");
+    signature_read_cut(1'b0, 1, "presetn in the first extra cycle");
+    signature_read_cut(1'b0, 2, "presetn in the second extra cycle");
+    signature_read_cut(1'b1, 1, "rst_n in the first extra cycle");
+    signature_read_cut(1'b1, 2, "rst_n in the second extra cycle");
+    $display("reset: %0d BIST_SIG reads checked with their answer edge, %0d IRQ_ENABLE writes timed",
+             signature_reads, crossing_writes);
+
     // core reset in the middle of an access
     apb_wr(REG_APP_TAG, 32'h0000_1111);
     fork
@@ -3053,13 +3295,325 @@ module dce_tb;
     apb_wr(REG_STATUS, STICKY_MASK);
   endtask
 
+  // ------------------------------------------------------------ signature model
+  // Collar signatures after each number of compressed March reads, for the
+  // polynomials x^32 + x^7 + x^6 + x^2 + 1 and x^64 + x^4 + x^3 + x + 1.
+  // Every read returns all zeros or all ones, and the elements read 0, 1, 0,
+  // 1 and 0 in turn.
+  localparam int MARCH_WORDS    = 512;
+  localparam int MARCH_READS    = 5 * MARCH_WORDS;
+  localparam int MARCH_RUN      = 5131;
+  localparam int SIGNATURE_WORDS = 16;
+
+  logic [31:0] model_narrow [0:MARCH_READS];
+  logic [63:0] model_wide   [0:MARCH_READS];
+  bit          model_built  = 1'b0;
+
+  function automatic void build_signature_model();
+    logic [31:0] narrow;
+    logic [63:0] wide;
+    bit          ones;
+    narrow = '0;
+    wide   = '0;
+    model_narrow[0] = narrow;
+    model_wide[0]   = wide;
+    for (int read = 0; read < MARCH_READS; read++) begin
+      ones   = ((read / MARCH_WORDS) % 2) == 1;
+      narrow = {narrow[30:0], 1'b0} ^ (narrow[31] ? 32'h0000_00C5 : 32'd0) ^ {32{ones}};
+      wide   = {wide[62:0], 1'b0} ^ (wide[63] ? 64'h0000_0000_0000_001B : 64'd0) ^ {64{ones}};
+      model_narrow[read + 1] = narrow;
+      model_wide[read + 1]   = wide;
+    end
+    for (int word = 0; word < SIGNATURE_WORDS; word++) begin
+      signature_word_reads[word] = 0;
+      signature_word_march[word] = 0;
+    end
+    if (bist_sigs[0] !== 32'd1) begin
+      fatal("tests/cases/bist.hex holds no signatures");
+    end
+    for (int word = 0; word < SIGNATURE_WORDS; word++) begin
+      if (final_signature(word) !== bist_sigs[1 + word]) begin
+        fatal($sformatf("signature model ends at %h for word %0d, tests/cases/bist.hex has %h",
+                        final_signature(word), word, bist_sigs[1 + word]));
+      end
+    end
+    model_built = 1'b1;
+  endfunction
+
+  function automatic logic [31:0] model_word(input int word, input int reads);
+    if (word < 12) begin
+      return model_narrow[reads];
+    end
+    return word[0] ? model_wide[reads][63:32] : model_wide[reads][31:0];
+  endfunction
+
+  function automatic logic [31:0] final_signature(input int word);
+    return model_word(word, MARCH_READS);
+  endfunction
+
+  // Reads held in the signatures in a cycle counted from the clear cycle.
+  // March operation j runs in cycle j + 1, and a read enters its signature
+  // at the fifth edge after it, so the last read is held for the four drain
+  // cycles before the compare.
+  function automatic int march_reads(input longint cycle_number);
+    longint last;
+    longint count;
+    last  = cycle_number - 6;
+    count = 0;
+    for (int element = 1; element <= 4; element++) begin
+      longint base;
+      base = MARCH_WORDS + 2 * MARCH_WORDS * (element - 1);
+      if (last >= base) begin
+        count = count + ((last - base) / 2 + 1 < MARCH_WORDS ? (last - base) / 2 + 1 : MARCH_WORDS);
+      end
+    end
+    if (last >= 9 * MARCH_WORDS) begin
+      count = count + (last - 9 * MARCH_WORDS + 1 < MARCH_WORDS ? last - 9 * MARCH_WORDS + 1 : MARCH_WORDS);
+    end
+    return int'(count);
+  endfunction
+
+  // Signature word in access cycle access; 0 after a core reset with no run
+  function automatic logic [31:0] signature_at(input int word, input longint access);
+    if (march_start < 0) begin
+      return 32'd0;
+    end
+    return model_word(word, march_reads(access - march_start));
+  endfunction
+
+  // ------------------------------------------------------------ timed signature reads
+  int signature_reads         = 0;
+  int signature_march_reads   = 0;
+  int signature_late_load     = 0;
+  int signature_early_answer  = 0;
+  int signature_late_answer   = 0;
+  int signature_word_reads [0:SIGNATURE_WORDS-1];
+  int signature_word_march [0:SIGNATURE_WORDS-1];
+
+  // A BIST_SIG read returns the signatures of its access cycle and is
+  // answered at the third edge after it.
+  task automatic signature_read(input int word, input string what);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit          slverr;
+    int          setups;
+    int          readies;
+    longint      access;
+    longint      answer;
+    longint      early;
+    longint      late;
+    if (crossing_writes < 4) begin
+      fatal($sformatf("%s: timed BIST_SIG read before the crossing was measured", what));
+    end
+    apb_phase(next_phase());
+    setups  = access_setups;
+    readies = access_readies;
+    apb_rw(1'b0, REG_BIST_SIG + 12'(4 * word), 32'd0, rdata, slverr);
+    #(DRIVE_NS);
+    if (access_setups != setups + 1 || access_readies != readies + 1) begin
+      fail($sformatf("%s: BIST_SIG read seen with %0d setup and %0d ready edges", what,
+                     access_setups - setups, access_readies - readies));
+      return;
+    end
+    access = access_setup_edge + request_edges;
+    if (march_start >= 0 && access - march_start < 8) begin
+      fatal($sformatf("%s: BIST_SIG read %0d cycles after the clear cycle", what, access - march_start));
+    end
+    expected = signature_at(word, access);
+    answer   = pclk_after(access + 3);
+    early    = pclk_after(access + 2);
+    late     = pclk_after(access + 4);
+    if (answer < 0 || early < 0 || late < 0) begin
+      fail($sformatf("%s: the answer edge of a BIST_SIG read cannot be placed", what));
+      return;
+    end
+    if (slverr || rdata !== expected) begin
+      fail($sformatf("%s: BIST_SIG word %0d in cycle %0d reads %h slverr %0d, expected %h (%0d reads compressed)",
+                     what, word, access - march_start, rdata, slverr, expected,
+                     march_reads(access - march_start)));
+    end
+    if (access_ready_pclk != answer + answer_edges) begin
+      fail($sformatf("%s: BIST_SIG word %0d answered at pclk edge %0d, expected %0d for the third core edge after the access",
+                     what, word, access_ready_pclk, answer + answer_edges));
+    end
+    signature_reads = signature_reads + 1;
+    signature_word_reads[word] = signature_word_reads[word] + 1;
+    if (march_start >= 0 && access - march_start < MARCH_RUN) begin
+      signature_march_reads = signature_march_reads + 1;
+      signature_word_march[word] = signature_word_march[word] + 1;
+    end
+    if (signature_at(word, access + 1) !== expected) begin
+      signature_late_load = signature_late_load + 1;
+    end
+    if (early != answer) begin
+      signature_early_answer = signature_early_answer + 1;
+    end
+    if (late != answer) begin
+      signature_late_answer = signature_late_answer + 1;
+    end
+  endtask
+
+  // ------------------------------------------------------------ BIST run on the status pins
+  // stat_busy is high for exactly the cycles of the run, and stat_bist_done
+  // rises as it falls. The first cycle of the run is the clear cycle.
+  task automatic check_march_run(input longint after_edge, input string what);
+    if (busy_rise_edge <= after_edge || busy_fall_edge <= busy_rise_edge) begin
+      fail($sformatf("%s: no BIST run seen on stat_busy", what));
+      return;
+    end
+    if (busy_fall_edge - busy_rise_edge != MARCH_RUN) begin
+      fail($sformatf("%s: stat_busy high for %0d cycles, expected %0d", what,
+                     busy_fall_edge - busy_rise_edge, MARCH_RUN));
+    end
+    if (bist_done_edge != busy_fall_edge) begin
+      fail($sformatf("%s: stat_bist_done rose at edge %0d and stat_busy fell at edge %0d", what,
+                     bist_done_edge, busy_fall_edge));
+    end
+    march_start = busy_rise_edge;
+  endtask
+
+  // ------------------------------------------------------------ signature reads around a run
+  // Needs IRQ_STATUS.BIST_DONE set by the run just made, and IRQ_ENABLE 4.
+  task automatic signature_checks(input longint run_after, input string what);
+    longint start_access;
+    int     index;
+    int     waited;
+    if (!model_built) begin
+      build_signature_model();
+    end
+    check_march_run(run_after, what);
+    crossing_calibrate(32'h4, 8, what);
+
+    // after the run
+    for (int word = 0; word < SIGNATURE_WORDS; word++) begin
+      signature_read(word, {what, ", after the run"});
+    end
+
+    // unaligned addresses in the signature range, each followed by a word
+    apb_read_error(REG_BIST_SIG + 12'h001);
+    signature_read(0, {what, ", after an unaligned read"});
+    apb_read_error(REG_BIST_SIG + 12'h032);
+    signature_read(12, {what, ", after an unaligned read"});
+    apb_read_error(REG_BIST_SIG + 12'h03F);
+    signature_read(15, {what, ", after an unaligned read"});
+
+    // a second run, every word read while the signatures change
+    apb_phase(next_phase());
+    write_ctrl(1'b0, 1'b0, 1'b1);
+    #(DRIVE_NS);
+    start_access = access_setup_edge + request_edges;
+    waited = 0;
+    while (busy_rise_edge <= start_access) begin
+      wait_clk(1);
+      waited = waited + 1;
+      if (waited > 100) begin
+        fatal($sformatf("%s: stat_busy never rose after BIST_START", what));
+      end
+    end
+    march_start = busy_rise_edge;
+    index = 0;
+    while (stat_bist_done !== 1'b1) begin
+      crossing_write(32'h4, what);
+      signature_read(index % SIGNATURE_WORDS, {what, ", during the March"});
+      index = index + 1;
+      if (index > 400) begin
+        fatal($sformatf("%s: second BIST run never finished", what));
+      end
+    end
+    check_march_run(start_access, {what, ", second run"});
+    $display("%s: BIST_START made in cycle %0d, clear cycle %0d, first cycle with DONE %0d (%0d cycles after the start)",
+             what, start_access, march_start, bist_done_edge, bist_done_edge - start_access);
+    apb_expect(REG_BIST_STATUS, 32'h3FFF_0007, 32'h1, {what, ": BIST_STATUS after the second run"});
+    for (int word = 0; word < SIGNATURE_WORDS; word++) begin
+      signature_read(word, {what, ", after the second run"});
+    end
+    apb_wr(REG_IRQ_ENABLE, 32'h4);
+  endtask
+
+  task automatic signature_summary(input string what);
+    $display("%s: %0d BIST_SIG reads checked with their answer edge, %0d during March runs, %0d IRQ_ENABLE writes timed; %0d would show group words loaded one edge late, %0d an answer one cycle early, %0d one cycle late",
+             what, signature_reads, signature_march_reads, crossing_writes, signature_late_load,
+             signature_early_answer, signature_late_answer);
+    for (int word = 0; word < SIGNATURE_WORDS; word++) begin
+      if (signature_word_march[word] < 2 || signature_word_reads[word] < 4) begin
+        fail($sformatf("%s: BIST_SIG word %0d read %0d times, %0d during a March", what, word,
+                       signature_word_reads[word], signature_word_march[word]));
+      end
+    end
+    if (signature_late_load < 8 || signature_early_answer < 4 || signature_late_answer < 4) begin
+      fail($sformatf("%s: too few BIST_SIG reads that tell a shifted load or answer apart", what));
+    end
+  endtask
+
+  // ------------------------------------------------------------ resets in a signature read
+  // The reset asserts in the first or second of the two extra cycles, and
+  // the next access starts in the first pclk cycle after its release.
+  task automatic signature_read_cut(input bit core, input int extra, input string what);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          slverr;
+    int          setups;
+    longint      access;
+    apb_phase(next_phase());
+    setups = access_setups;
+    access = -1;
+    fork
+      apb_rw(1'b0, REG_BIST_SIG + 12'h030, 32'd0, rdata, slverr);
+      begin
+        wait (access_setups != setups);
+        access = access_setup_edge + request_edges;
+        wait (core_edges == access + extra);
+        #(0.8 * clk_half_ns);
+        if (core) begin
+          rst_n = 1'b0;
+        end else begin
+          presetn = 1'b0;
+        end
+        $display("%s: asserted in cycle %0d of a BIST_SIG read made in cycle %0d", what,
+                 core_edges + 1, access);
+      end
+    join
+    if (core) begin
+      if (!slverr || rdata !== 32'd0) begin
+        fail($sformatf("%s: read cut by rst_n gives slverr %0d data %h, expected slverr with data 0",
+                       what, slverr, rdata));
+      end
+      wait_clk(6);
+      #0.7;
+      rst_n = 1'b1;
+      apb_rw(1'b1, REG_APP_TAG, 32'h0000_5A5A, rdata, slverr);
+      if (!slverr) begin
+        fail($sformatf("%s: write in the first pclk cycle after rst_n not refused", what));
+      end
+      wait_clk(10);
+      apb_rd_retry(REG_APP_TAG, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("%s: REBUILD_APP_TAG %h after a refused first write", what, value));
+      end
+    end else begin
+      apb_since_reset = 0;
+      repeat (5) begin
+        @(posedge pclk);
+        if (apb_ready !== 1'b0) begin
+          fail($sformatf("%s: apb_ready high while presetn is low", what));
+        end
+      end
+      #2.2;
+      presetn = 1'b1;
+      apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": first access after presetn"});
+    end
+    signature_read(12, {what, ", next BIST_SIG read"});
+  endtask
+
   task automatic bist_pass(input string what);
     logic [31:0] value;
     logic [31:0] expected;
     int          waited;
     bit          running;
+    longint      run_after;
     apb_wr(REG_IRQ_ENABLE, 32'h4);
     apb_wr(REG_IRQ_STATUS, 32'h7);
+    run_after = core_edges;
     write_ctrl(1'b0, 1'b0, 1'b1);
     waited = 0;
     running = 1'b0;
@@ -3095,6 +3649,7 @@ module dce_tb;
                        expected));
       end
     end
+    signature_checks(run_after, what);
     apb_write_check(REG_BIST_SIG, 32'h0, 1'b1);
     apb_wr(REG_IRQ_STATUS, 32'h7);
     apb_wr(REG_IRQ_ENABLE, 32'h0);
@@ -3193,6 +3748,7 @@ module dce_tb;
     set_mirror(1'b0);
     default_traffic();
     run_window(SC_BIST, "clone after BIST");
+    signature_summary("bist");
   endtask
 
   // ------------------------------------------------------------ registers
