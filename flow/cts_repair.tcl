@@ -230,7 +230,9 @@ utl::info FLW 957 "$splits clock split buffers inserted"
 # within that span. The group nearest the leaf buffer stays on it, and each
 # other group gets a leaf buffer of its own at its centre, driven from the
 # same net as the first, so that every register keeps its depth in the
-# tree. A leaf buffer more than 100 um from its nearest group moves to it.
+# tree. Where that net already drives eight cells, the Liberty fanout
+# limit, the new buffer hangs below the leaf instead. A leaf buffer more
+# than 100 um from its nearest group moves to it.
 # The repair below legalizes them.
 proc leaf_span {members} {
   set xs [lmap member $members {lindex $member 0}]
@@ -262,6 +264,7 @@ set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set spread_nets 0
 set spread_buffers 0
 set spread_moved 0
+set spread_below 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -307,6 +310,7 @@ foreach net [$block getNets] {
     incr spread_moved
   }
   set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   for {set index 0} {$index < [llength $groups]} {incr index} {
     if {$index == $nearest} continue
     set group [lindex $groups $index]
@@ -316,7 +320,13 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set spread_net [odb::dbNet_create $block $name]
     $spread_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    if {$parent_loads < $max_fanout} {
+      [$buffer findITerm A] connect $parent
+      incr parent_loads
+    } else {
+      [$buffer findITerm A] connect $net
+      incr spread_below
+    }
     [$buffer findITerm X] connect $spread_net
     foreach member $group {
       set iterm [lindex $member 2]
@@ -329,7 +339,7 @@ foreach net [$block getNets] {
   incr spread_nets
 }
 global_connect
-utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added, $spread_moved moved to their registers"
+utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added ($spread_below below the leaf, where its parent had no room under the fanout limit), $spread_moved moved to their registers"
 
 # ------------------------------------------------------------ leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]

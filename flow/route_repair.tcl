@@ -33,22 +33,29 @@ detailed_placement
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Second pass. In the release build of 5c4e1d1 (runs/backend-11) the full
-# route above gave some nets new detours: slews of up to 6.65 ns came back
-# and setup went from -0.973 ns on the repaired estimate to -3.847 ns. The
-# same repair runs again on this route's estimate, and the design is routed
-# once more in full, since the incremental route is the one that stopped
-# with GRT-0228 after the first pass.
-estimate_parasitics -global_routing
-puts "route_repair: after the first full route"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
-repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
-detailed_placement
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-puts "route_repair: after the second full route"
+# Later passes. Each full route gives some nets new detours, so the passes
+# after the first route only the nets that the repair and the legalization
+# changed, as the stock global-route stage does, while the rest keep their
+# routes. Should the incremental route stop, as it did after the
+# first pass with GRT-0228, the whole design is routed again instead.
+for {set pass 2} {$pass <= 4} {incr pass} {
+  estimate_parasitics -global_routing
+  puts "route_repair: before pass $pass"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  set violators [sta::max_slew_violation_count]
+  incr violators [sta::max_capacitance_violation_count]
+  if {$violators == 0 && [worst_slack -max] >= 0.0} break
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)} error]} {
+    utl::warn FLW 945 "route_repair: incremental route of pass $pass stopped ($error), routing in full"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+}
+puts "route_repair: after the last pass"
 
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
