@@ -8,8 +8,9 @@ it step by step and recomputing its budgets. Later changes to the
 architecture, and the faults that the protocol models found, were reviewed in
 the same way. Every fault below has been fixed in "Troutdale-DCE
 Specification" and "Troutdale-DCE Interface", or has a stated reason for no
-fix, except the findings of section 3, which are open: their fixes are
-proposals. Where the RTL does not yet follow the fix, the row says so.
+fix. The findings of section 3 were raised as proposals, and section 3.3
+gives what was done with each. Where the RTL does not yet follow the fix,
+the row says so.
 
 1 Findings
 ===============================================================================
@@ -417,8 +418,8 @@ stand as before.
 3.2 Findings
 ------------
 
-The findings are listed below. The fixes are proposals and are not in the
-specification as read.
+The findings are listed below as raised, with the fixes proposed against
+the specification as read. Section 3.3 gives their status.
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +521,9 @@ of the requirements, but its timing budget and its tests are not yet specified
 3.3 Status
 ----------
 
-The status of findings S1 and S3 to S6 after the revision of
-"Troutdale-DCE Specification" and "Troutdale-DCE Interface" is listed
-below. Figures come from signoff-06, the sign-off of the build at
+The status of the findings after the revision of "Troutdale-DCE
+Specification" and "Troutdale-DCE Interface" and of the testbench is
+listed below. Figures come from signoff-06, the sign-off of the build at
 ``4e8b095``, whose RTL is that of ``5d665f7``.
 
 .. list-table::
@@ -543,6 +544,19 @@ below. Figures come from signoff-06, the sign-off of the build at
        the 512 collar signature flops to the 14 fail bits. Open: the address
        path to the signature word misses by 0.026 ns in signoff-06
        (``bus_addr[4]`` to ``sig_word[22]``), and no stage has been added.
+   * - S2
+     - Fixed in the testbench. ``test=bist`` checks 218 BIST_SIG reads, 146
+       of them during March runs, against the bench's own signature model
+       at the access cycle, and the answer edge with pclk stretched round
+       each timed access. ``test=reset`` cuts a read with ``presetn`` and
+       with ``rst_n`` in each of its two extra cycles, and checks the first
+       access after each release. ``make test-bist-read-negative`` builds
+       six broken copies of the RTL (group words one edge late, with and
+       without the answer kept, the whole read one edge late, address bits
+       3:2 and 5:4 swapped, the answer one cycle early or late), and each
+       fails its check. Three of them passed the bench before. The
+       sign-off command's own mutants were not changed, and ``test=bist``
+       on the final netlist is run by its gatesim check.
    * - S3
      - Fixed in "Troutdale-DCE Interface", section 3.1, as the RTL
        behaves. Only an aligned read of 0x080 to 0x0BC loads the stages and
