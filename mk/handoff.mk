@@ -5,9 +5,9 @@
 # Included after flow/backend.mk and mk/checks.mk, whose hand-off folder,
 # result paths and expect_failure it uses. The sign-off folder and the name
 # of the run that made it are given on the command line for a new build:
-#   make views HANDOFF_SIGNOFF=build/signoff/dce HANDOFF_RUN=signoff-06
+#   make views HANDOFF_SIGNOFF=build/signoff/dce HANDOFF_RUN=signoff-08
 HANDOFF_SIGNOFF ?= build/signoff/dce
-HANDOFF_RUN     ?= signoff-05
+HANDOFF_RUN     ?= signoff-07
 HANDOFF_RESULTS ?= $(CHECKS_RESULTS)
 HANDOFF_SELF    := build/checks/handoff_selftest
 HANDOFF_ROUTE   := openroad -no_init -exit -threads 2
