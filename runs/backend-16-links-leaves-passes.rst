@@ -115,3 +115,27 @@ placement estimate (the platform's clock wire values) read clk skew
 1.225 ns and latest register 3.290 ns, against 0.920 and 3.244 ns on
 signoff-06's tree: the leaves are shorter, but the tree's latest branches
 are not yet balanced.
+
+4. signoff-07 at global route
+-----------------------------
+
+``make signoff NUM_CORES=12 JOBS=12`` in a clean clone at ``5f69f0e``,
+restarted from the tree stage (placement as in the attempt above). The
+tree stage cut 832 leaf nets (887 buffers, 628 below the leaf, 218 leaves
+moved) and its balance gave registers from 2.000 to 2.977 ns. The global
+route stage:
+
+==================================  ============  ============
+Estimate                            signoff-06    signoff-07
+==================================  ============  ============
+before the first repair             -1.635 ns     -2.091 ns
+after the first full route          -1.858 ns     -3.259 ns
+after the second pass               -2.183 ns     -0.553 ns
+after the last pass                 \-            -0.438 ns (TNS -4.625)
+hold before the ECO                 -0.610 ns     -0.477 ns
+slew / load misses left             21 / 14       3 / 0
+overflow                            0             0
+==================================  ============  ============
+
+Its fanout report lists only the test enable tree and repair buffers,
+where the count includes the antenna diodes.

@@ -41,3 +41,6 @@ grid5,f2c37bf,trial global route of the final grid less the edge pairs on grid's
 gateclone-900,HEAD,trial tree stage on signoff-05's placement with wide clock gates cloned by cluster (36 gates / 335 copies); clk skew 1.459 ns on the placement estimate (baseline 1.201),-0.309,-6.39,-0.019,,,,
 gateclone-1500,HEAD,trial tree stage as gateclone-900 with a 1500 um threshold (15 gates / 133 copies); clk skew 1.679 ns,-0.150,-1.91,+0.012,,,,
 signoff-06,4e8b095,full sign-off run of make signoff with the new grid and the registered signature read (routing antenna ir drc lvs clean),-2.143,-9.364,-0.149,0,0,1097707,41011
+grt-full-8d864c7,08a8387,global route of the first signoff-07 attempt (sibling leaves of 62620c8); second repair pass routed in full,-2.408,-15.750,-0.620,0,,,
+grt-incr-t,5f69f0e,trial global route on the same tree (4 threads); repair passes after the first full route routed incrementally,-0.694,-3.744,-0.808,0,,,
+signoff-07-grt,5f69f0e,global route of the signoff-07 build (leaf buffers below the leaf where the parent is full; incremental passes),-0.438,-4.625,-0.477,0,,,
