@@ -111,14 +111,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 
 # ------------------------------------------------------------ detailed route
 # Plain fill only: the decap cells break M1.b.
-# The router falls to about 200 markers in ten passes here, and then each
-# pass takes 4 to 8 minutes for a few dozen fewer (136 after 13 passes,
-# mostly signal wires against the supply grid's vias on Metal3 and Metal4).
-# It stops after 20 passes, and what remains is listed.
-# One antenna round follows, since each round runs the router's 20 passes
-# again (about 25 minutes). The few violations after it (5 of 110 in the
-# release build) go to the ECO stage's antenna round.
-export DETAILED_ROUTE_END_ITERATION  = 20
+# The router falls to about a hundred markers in six passes. In signoff-07
+# the seventh pass then ran 15 minutes on one thread for 12 fewer, so it
+# stops after six and the ECO stage's route, which works on the markers
+# left as well as on its own nets, takes the rest (signoff-06's ECO route
+# ended with no routing marker from 61).
+# One antenna round follows. The few violations after it go to the ECO
+# stage's antenna rounds.
+export DETAILED_ROUTE_END_ITERATION  = 6
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 
