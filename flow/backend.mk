@@ -66,10 +66,11 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # ------------------------------------------------------------ last repairs on the routed database
 # The stage leaves its result as the flow's 5_route.odb, which the finish
 # stage reads.
-# Two rounds: the second repairs on the first round's own extraction,
-# since the first round's new buffers and rerouted trunks change the
-# wires that it was repaired on.
-ECO_ROUNDS ?= 2
+# One round by default: its route's tail passes took about ten minutes
+# each in signoff-07, so a round costs the better part of an hour. The
+# round ends on its own extraction, and make eco ECO_ROUNDS=2 repairs again
+# on that.
+ECO_ROUNDS ?= 1
 
 $(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl $(FLOW_OUT)/dce_flow.sdc
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
