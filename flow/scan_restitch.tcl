@@ -51,6 +51,8 @@ for {set pass 0} {$pass < 20} {incr pass} {
   set dangling {}
   foreach inst [$block getInsts] {
     if {![restitch_is_buffer $inst]} continue
+    # the ports' own buffers stay (in signoff-07 five scan_in buffers went)
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL"} {
       lappend dangling $inst NULL
