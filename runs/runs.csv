@@ -44,3 +44,4 @@ signoff-06,4e8b095,full sign-off run of make signoff with the new grid and the r
 grt-full-8d864c7,08a8387,global route of the first signoff-07 attempt (sibling leaves of 62620c8); second repair pass routed in full,-2.408,-15.750,-0.620,0,,,
 grt-incr-t,5f69f0e,trial global route on the same tree (4 threads); repair passes after the first full route routed incrementally,-0.694,-3.744,-0.808,0,,,
 signoff-07-grt,5f69f0e,global route of the signoff-07 build (leaf buffers below the leaf where the parent is full; incremental passes),-0.438,-4.625,-0.477,0,,,
+signoff-07,4c0771e,full sign-off run (restitched scan; cut clock leaves; incremental global-route passes; 6 detailed-route passes; ECO with registers free; one round),-0.253,-2.523,-0.070,0,12,1120396,41011

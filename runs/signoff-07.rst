@@ -42,3 +42,61 @@ extraction before the ECO, setup        -1.606 ns    -0.247 ns
 extraction before the ECO, hold         -0.317 ns    -0.264 ns
 drivers over the slew or load limit     37           3
 ======================================  ===========  ===========
+after the ECO, setup / hold              -2.143 / -0.149  -0.253 / +0.031
+======================================  ===========  ===========
+
+The ECO (one round) resized three drivers, added no driver buffer and 106
+hold buffers, and its route left 41 markers after ten passes and three
+antenna rounds (antenna 0).
+
+Verdict
+-------
+
+``signoff run signoff/dce.toml --record`` (18 minutes)::
+
+   SIGNOFF FAIL dce (not signed off): 22 passed; failed: routing, drc, lvs;
+   open: slack, clocks, electrical
+
+==========================  ==============================  ==============================
+Item                        signoff-06                      signoff-07
+==========================  ==============================  ==============================
+setup, slow, func/bist      -2.143 ns, 18 endpoints         -0.253 ns, 44 endpoints,
+                                                            TNS -2.523 ns
+hold                        -0.149 ns fast (12)             -0.070 ns fast (19), all at
+                                                            scan_in[0]'s first flop
+slew / load / fanout, slow  35 / 21 / pass                  pass / pass / pass
+port buffers                pass                            5 scan_in ports unbuffered
+clock pin slew, typical     883 ps, 148 pins                459 ps, 4 pins
+port skew, slow             0.521 ns (fails)                clk 0.419, pclk 0.456 (pass)
+routing                     0                               5 shorts, 12 markers in one spot
+LVS / DRC                   pass / 0                        1 short / 1 TM1.b, same spot
+antenna, IR                 0, 1.24%                        0, 1.22% VSS / 1.20% VDD
+power                       258.6 mW                        260.0 mW
+==========================  ==============================  ==============================
+
+Own checks on the same build: floorplan, scan shift (8 chains of 1,068),
+four-state (280 samples) and EM (Metal1 0.563, Metal5 0.764 of the limit
+on VDD) pass. The clock check fails on skew: clk 1.078 ns at slow (registers
+1.784 to 2.797 ns, SRAMs 1.719 to 1.945 ns), 0.781 ns at typical and
+0.608 ns at fast, and pclk 0.758 ns at slow, which passed in signoff-06
+(0.586 ns); insertion 2.797 ns passes. The trunk check fails on one net,
+``clknet_3_1_0_u_src_ingress.stage_clk``, whose rule the global route gave
+up (GRT-0183).
+
+Causes of what is left
+----------------------
+
+- The five unbuffered scan_in ports and the hold miss at
+  ``u_rebuild.slot_started[53]`` come from the scan restitch: the cut left
+  the ports' input buffers without loads, and the removal of idle buffers
+  took them too. ``62f1d4f`` keeps them; not yet built.
+- The routing, LVS and DRC markers sit in one spot beside reorder slice 0,
+  where the ECO route's tail passes did not converge.
+- The setup misses start at ``u_table.head`` and end in the table lookup;
+  they were not read further in this session.
+- The pclk skew grew with the leaf cut, which the APB tree also received.
+
+Not run on this build: ``signoff run --release``, ``make views-readback``,
+``make check-bist-netlist`` and ``make integration-tables`` (time), so
+doc/integration.rst still carries signoff-05's tables. ``make views`` ran
+within ``make signoff``.
