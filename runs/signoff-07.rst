@@ -41,8 +41,8 @@ global route, after repair              -2.183 ns    -0.438 ns
 extraction before the ECO, setup        -1.606 ns    -0.247 ns
 extraction before the ECO, hold         -0.317 ns    -0.264 ns
 drivers over the slew or load limit     37           3
-======================================  ===========  ===========
-after the ECO, setup / hold              -2.143 / -0.149  -0.253 / +0.031
+extraction after the ECO, setup         -2.143 ns    -0.253 ns
+extraction after the ECO, hold          -0.149 ns    +0.031 ns
 ======================================  ===========  ===========
 
 The ECO (one round) resized three drivers, added no driver buffer and 106
