@@ -10,7 +10,7 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed design of signoff-06, the release build of
+The picture shows the routed design of signoff-07, the last build of
 the frozen RTL (`doc/layout.png`, made from its GDS by
 flow/finish_image.py with the arguments of `make layout-final`;
 `doc/layout_placed.png` shows the
@@ -22,58 +22,63 @@ BIST and host logic.
 
 ## Status
 
-The design is **not signed off**. The last complete run is signoff-06
-(runs/signoff-06.rst): `make signoff NUM_CORES=12 JOBS=12` in a clean clone
-at commit `4e8b095`, restarted once from placement, then
-`signoff run signoff/dce.toml --record`, the own checks and the views. Its
-verdict is SIGNOFF FAIL. 20 checks pass, and the layout is clean (no
-routing marker, no antenna net, LVS and DRC clean, IR 1.24% against 1.6%).
-Open, each with its row in `signoff/pending`: setup -2.143 ns at slow,
-hold -0.149 ns at fast, 35 slew and 21 load pins, clock pin slew 883 ps,
-port skew 0.521 ns, and the own clock check's skew (1.079 ns at slow).
+The design is **not signed off**. The last full run is signoff-07
+(runs/signoff-07.rst): `make signoff NUM_CORES=12 JOBS=12` in clean clones
+of main, restarted at the tree stage and at detailed routing as the
+scripts changed (the record names the commit of each stage; the build
+inputs equal those of `4c0771e`), then `signoff run signoff/dce.toml
+--record`, the own checks and the views. Its verdict is SIGNOFF FAIL with
+22 checks passing; routing, DRC and LVS fail, and slack, clocks and
+electrical are open, each miss with its row in `signoff/pending`:
 
-The causes of those misses, the fixes made since and their trials are in
-runs/backend-16-links-leaves-passes.rst: scan chains stitched again on the
-final placement, clock leaves cut by location, the global route's later
-repair passes routed incrementally (setup at global route -0.438 ns,
-against -2.183 ns in signoff-06), and an ECO that may resize registers and
-buffer drivers at their largest drive. The release build with them,
-signoff-07, is running at the time of this commit.
+- setup -0.253 ns at slow (44 endpoints; signoff-06: -2.143 ns), hold
+  -0.070 ns at fast at the first flop of an unbuffered scan port;
+- five scan_in ports without a buffer, a fault of the scan restitch that
+  is fixed in `62f1d4f` but not yet built;
+- 5 shorts, 1 LVS short and 1 TM1.b marker in one spot beside reorder
+  slice 0, left by the ECO route;
+- clock pin slew 459 ps on 4 pins (signoff-06: 883 ps on 148), and the own
+  clock check's skew (clk 1.078 ns at slow, pclk 0.758 ns) and trunk check
+  (one net without its rule).
 
-What was not run: the sign-off command's extra DRC decks (as at a
-release, its main deck runs), a from-scratch build of the current commit
-in one make call (signoff-06 and signoff-07 were restarted from placement
-or later, and their records say from which commit each stage's files
-came), and any silicon measurement. Earlier fixes and findings are in
-runs/history.rst.
+Slew, load and fanout now pass at every corner, and so do port skew,
+antenna, IR (1.22%), EM, scan shift and the four-state check. The causes,
+fixes and trials of this build are in runs/backend-16-links-leaves-passes.rst.
+
+What was not run: `signoff run --release`, `make views-readback`, `make
+check-bist-netlist` and `make integration-tables` on signoff-07, so
+doc/integration.rst still carries signoff-05's figures; the sign-off
+command's extra DRC decks (as at a release, its main deck runs); a build
+of one commit from an empty folder in a single make call; any silicon
+measurement. Earlier fixes and findings are in runs/history.rst.
 
 ## Targets and results
 
-Figures come from signoff-06 unless the row names another run. The limits
-are the requirements' and those of `signoff/dce.limits.toml`; runs are
-listed in `runs/runs.csv`, and `runs/signoff.csv` holds the figures that
-the sign-off command recorded.
+Figures come from signoff-07. The limits are the requirements' and those
+of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
+`runs/signoff.csv` holds the figures that the sign-off command recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-06 |
-| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,573 logic cells without buffers and ties, 41,011 at synthesis, 56,921 placed | signoff-06 |
-| Macros | 14 at full size | 14 placed, 2,108,006 um2 | signoff-06 |
-| Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 57.7% of the core used | signoff-06 |
-| Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-06 (bench) |
-| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL and both netlists; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-06 |
-| Setup, every mode | no violation | -2.143 ns at slow in func and bist (18 endpoints); shift +2.215 ns | signoff-06 |
-| Hold, every corner | no violation | -0.149 ns at fast, -0.105 ns at typical, -0.011 ns at slow (scan links) | signoff-06 |
-| Slew, load, fanout | Liberty and macro limits | 35 slew and 21 load pins over at slow; fanout passes | signoff-06 |
-| Clock insertion delay | at most 3.0 ns | 2.884 ns at slow | signoff-06, `make check-clock` |
-| Clock skew | at most 0.6 ns | clk 1.079 ns at slow, 0.732 ns at typical, 0.580 ns at fast; pclk passes | signoff-06, `make check-clock` |
-| Clock pin slew | 150 ps at typical | 883 ps, 148 of 8,544 pins over | signoff-06 |
-| Power | reported | 258.6 mW at the peak workload (macros 184.5 mW) | signoff-06 |
-| Static IR drop | 1.6% at the peak | 1.24% (14.9 mV) | signoff-06 |
-| EM at 1.25 x peak | 60% of the LEF DC limit | Metal1 0.750, Metal5 0.760 of that limit | signoff-06, `make check-em` |
-| Routing, DRC, LVS, antenna | clean | clean | signoff-06 |
-| Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-06, `make check-scan` |
-| BIST | March C- on all 14 macros | passes on the RTL and both netlists, detects injected faults | signoff-06, CI |
+| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-07 |
+| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,573 logic cells without buffers and ties, 41,011 at synthesis, 57,758 placed | signoff-07 |
+| Macros | 14 at full size | 14 placed, 2,108,006 um2 | signoff-07 |
+| Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 58.1% of the core used | signoff-07 |
+| Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-07 (bench) |
+| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL and both netlists; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-07 |
+| Setup, every mode | no violation | -0.253 ns at slow in func and bist (44 endpoints); shift +1.851 ns | signoff-07 |
+| Hold, every corner | no violation | -0.070 ns at fast, -0.042 ns at typical, -0.021 ns at slow (scan_in[0]) | signoff-07 |
+| Slew, load, fanout | Liberty and macro limits | pass; 5 scan_in ports unbuffered | signoff-07 |
+| Clock insertion delay | at most 3.0 ns | 2.797 ns at slow | signoff-07, `make check-clock` |
+| Clock skew | at most 0.6 ns | clk 1.078 ns at slow, 0.781 ns at typical, 0.608 ns at fast; pclk 0.758 ns at slow | signoff-07, `make check-clock` |
+| Clock pin slew, port skew | 150 ps at typical; 0.5 ns | 459 ps on 4 of 8,544 pins; clk 0.419 ns, pclk 0.456 ns | signoff-07 |
+| Power | reported | 260.0 mW at the peak workload (macros 184.5 mW) | signoff-07 |
+| Static IR drop | 1.6% at the peak | 1.22% VSS, 1.20% VDD | signoff-07 |
+| EM at 1.25 x peak | 60% of the LEF DC limit | Metal1 0.563, Metal5 0.764 of that limit | signoff-07, `make check-em` |
+| Routing, DRC, LVS | clean | 5 shorts and 7 more markers, 1 TM1.b, 1 LVS short, in one spot | signoff-07 |
+| Antenna | no net over the rule | 0 | signoff-07 |
+| Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-07, `make check-scan` |
+| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim), detects injected faults | signoff-07, CI |
 
 ## Using the repository
 
