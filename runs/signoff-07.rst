@@ -99,4 +99,10 @@ Causes of what is left
 Not run on this build: ``signoff run --release``, ``make views-readback``,
 ``make check-bist-netlist`` and ``make integration-tables`` (time), so
 doc/integration.rst still carries signoff-05's tables. ``make views`` ran
-within ``make signoff``.
+within ``make signoff`` and wrote GDS, LEF, Liberty and SPEF at each
+corner, both netlists and the SDC of each mode under build/handoff; its
+IR report at 1.25 times the peak (325.1 mW) reads 18.06 mV (1.505%) on
+VDD and 18.32 mV (1.527%) on VSS against 2%, and its EM report passes the
+supply grid and lists the one narrow trunk net. ``make signoff`` ended
+with status 1, since the sign-off verdict and the clock and trunk checks
+fail.
