@@ -265,6 +265,8 @@ set spread_nets 0
 set spread_buffers 0
 set spread_moved 0
 set spread_below 0
+set spread_mixed 0
+set mixed_index 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -281,15 +283,42 @@ foreach net [$block getNets] {
         if {$output ne "" && [$output getNet] eq "NULL"} continue
       }
       set leaf 0
-      break
+      continue
     }
     lassign [clock_centre $load] x y
     lappend members [list $x $y $iterm]
   }
-  if {!$leaf || [llength $members] == 0} continue
+  if {[llength $members] == 0} continue
 
   lassign [clock_centre [$driver getInst]] dx dy
   set groups [leaf_groups $members $leaf_limit]
+  # A net of the tree that drives buffers and also registers: the builder
+  # left such nets with registers far from their driver (in signoff-07,
+  # clknet_6_6__leaf_clk_regs drove u_stripe_bank0.write_en 1,240 um away,
+  # 458.6 ps at typical, the worst clock pin slew). Its driver stays, and
+  # each group of its registers more than 100 um from the driver gets a leaf
+  # buffer of its own below the net, which keeps the net's fanout.
+  if {!$leaf} {
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+      if {abs($cx - $dx) + abs($cy - $dy) <= $leaf_limit} continue
+      set name clock_spread_[$net getId]_mixed_[incr mixed_index]
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set spread_net [odb::dbNet_create $block $name]
+      $spread_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $spread_net
+      foreach member $group {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $spread_net
+      }
+      move_beside $buffer $cx $cy
+      incr spread_mixed
+    }
+    continue
+  }
   set nearest 0
   set best ""
   for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -340,6 +369,7 @@ foreach net [$block getNets] {
 }
 global_connect
 utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added ($spread_below below the leaf, where its parent had no room under the fanout limit), $spread_moved moved to their registers"
+utl::info FLW 991 "$spread_mixed leaf buffers added below tree nets that drive buffers and far registers"
 
 # ------------------------------------------------------------ leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]

@@ -176,22 +176,30 @@ if {$::env(ECO_STEP) ne "route"} {
   # Only that output is buffered: in a trial on signoff-05's layout,
   # buffering every output of such a cell at its origin put 128 buffers on
   # SRAM read data at the macro corners.
-  proc eco_buffer_drivers {} {
+  proc eco_buffer_drivers {drivers kind} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set added 0
-    dict for {name driver} [eco_violating_drivers buffer] {
+    dict for {name driver} $drivers {
       set inst [$driver getInst]
       set net  [$driver getNet]
       if {[$inst isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
       if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
       set box [$driver getBBox]
-      set buffer [odb::dbInst_create $block $master eco_buffer_[$inst getId]]
-      set load_net [odb::dbNet_create $block eco_buffer_[$inst getId]]
+      set tag eco$::env(ECO_ROUND)_${kind}_[$inst getId]_[[$driver getMTerm] getName]
+      if {[$block findInst $tag] ne "NULL"} continue
+      set buffer [odb::dbInst_create $block $master $tag]
+      set load_net [odb::dbNet_create $block $tag]
+      # A held clock gate among the loads (its enable) is released for the
+      # move and held again: the tree's nets are not touched.
       foreach iterm [$net getITerms] {
         if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        if {$held} { $load setDoNotTouch 0 }
         $iterm disconnect
         $iterm connect $load_net
+        if {$held} { $load setDoNotTouch 1 }
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $load_net
@@ -200,7 +208,49 @@ if {$::env(ECO_STEP) ne "route"} {
       incr added
     }
     global_connect
-    utl::info FLW 974 "ECO: $added buffers at drivers that cannot be resized further"
+    return $added
+  }
+
+  # A cell at its largest drive on a path that misses setup at the slow
+  # corner, whose output slew is over 0.35 ns, is a stage that sizing cannot
+  # mend and the setup repair of this stage does not buffer. In signoff-07
+  # the worst path (u_table.head[0] to u_table.check_hit, -0.253 ns) ran
+  # through an sg13g2_nand4_1 driving 61.8 fF with a slew of 1.129 ns and a
+  # delay of 1.023 ns, and two sg13g2_nand3_1 with 0.40 and 0.48 ns. Such a
+  # driver hands its loads to an sg13g2_buf_8 at its output pin, as above.
+  # The paths are read from the text report, whose lines are checked: a
+  # miss without a single parsed stage stops the ECO.
+  proc eco_setup_drivers {} {
+    set block [ord::get_db_block]
+    set log   $::env(LOG_DIR)/5_4_eco$::env(ECO_ROUND)_setup_paths.log
+    if {[worst_slack -max] >= 0.0} { return [dict create] }
+    tee -quiet -file $log {report_checks -path_delay max -corner slow -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max 0.0 -fields {fanout cap slew} -format full -digits 4}
+    set channel [open $log]
+    set lines [split [read $channel] \n]
+    close $channel
+    set drivers [dict create]
+    set stages 0
+    foreach line $lines {
+      if {![regexp {^\s*\d+\s+[0-9.]+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> slew iname pin cell]} continue
+      incr stages
+      if {$slew <= 0.35} continue
+      if {![regexp {^(.*_)([0-9]+)$} $cell -> base size]} continue
+      set larger 0
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [[ord::get_db] findMaster $base$candidate] ne "NULL"} { set larger 1 }
+      }
+      if {$larger} continue
+      set inst [$block findInst $iname]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $iname]] }
+      if {$inst eq "NULL"} { utl::error FLW 982 "ECO: no instance for the path stage $iname/$pin" }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      dict set drivers "[$inst getName]/$pin" $iterm
+    }
+    if {$stages == 0} { utl::error FLW 983 "ECO: setup misses, but no path stage was read from $log" }
+    utl::info FLW 984 "ECO: $stages path stages read, [dict size $drivers] drivers at their largest drive with a slew over 0.35 ns"
+    return $drivers
   }
 
   # The resizer sees no wire on a net that it makes (EST-0027). Fanout
@@ -224,7 +274,9 @@ if {$::env(ECO_STEP) ne "route"} {
   if {$frozen == 0} { utl::error FLW 972 "ECO: no clock net found to hold" }
   utl::info FLW 973 "ECO: $frozen clock tree cells held"
   eco_upsize_drivers
-  eco_buffer_drivers
+  set added [eco_buffer_drivers [eco_violating_drivers buffer] electrical]
+  utl::info FLW 974 "ECO: $added buffers at drivers that cannot be resized further"
+  set setup_drivers [eco_setup_drivers]
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
@@ -237,6 +289,18 @@ if {$::env(ECO_STEP) ne "route"} {
     }
   }
   repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+
+  # The setup buffers are placed last: a net made here has no parasitics,
+  # and with 17 such nets ahead of the repairs (a trial on signoff-07's
+  # routed database) the resizer warned EST-0027, started the setup repair at
+  # -0.427 ns in place of -0.247 and put 1,075 hold buffers where it had put
+  # 106 without them. Their drivers are chosen before the sizing, since the
+  # sizing's gain on the extracted wires (-0.247 to -0.012 ns in that trial)
+  # did not outlast the route in signoff-07 (-0.253 ns after it). The hold
+  # repair's margin of 0.1 ns covers the shorter delay that a buffered stage
+  # gives at the fast corner.
+  set added [eco_buffer_drivers $setup_drivers setup]
+  utl::info FLW 985 "ECO: $added buffers at drivers on setup misses that cannot be resized further"
 
   # A hold buffer on a port net stands beside its load, so the port's wire
   # runs from the edge to it. Two of signoff-05's five antenna nets were such
@@ -427,6 +491,50 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   eco_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }
 if {[check_antennas]} { utl::warn FLW 979 "ECO: antenna violations remain after three rounds" }
+
+# Markers that the route leaves are ripped up: every signal net named in the
+# report loses its wire and is routed again from its guide, up to two times.
+# In signoff-07 the ECO route left 41 markers in one spot beside reorder
+# slice 0 after ten passes, shorts of three rerouted nets (a clock trunk
+# among them) with the slice's Metal4 supply pins and with each other, which
+# the passes kept and sign-off found as 5 shorts, 1 LVS short and 1 TM1.b.
+proc eco_marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  set markers 0
+  foreach line [split $text \n] {
+    if {[regexp {^violation type:} $line]} { incr markers; continue }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [eco_net_of $name]
+      if {$net eq "NULL"} { utl::error FLW 986 "ECO: no net for the marker source $source" }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [list $markers $nets]
+}
+set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+for {set retry 1} {$retry <= 2} {incr retry} {
+  lassign [eco_marker_nets $report] markers nets
+  if {$markers == 0} break
+  if {[dict size $nets] == 0} {
+    utl::warn FLW 987 "ECO: $markers markers remain, none names a signal net"
+    break
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 988 "ECO: $markers markers remain, retry $retry routes [dict size $nets] of their nets again: [dict keys $nets]"
+  eco_route -output_drc $report -droute_end_iter 10 -verbose 1
+}
+lassign [eco_marker_nets $report] markers nets
+utl::info FLW 989 "ECO: $markers markers after the route"
+if {[check_antennas]} { utl::warn FLW 990 "ECO: antenna violations after the marker retries" }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
