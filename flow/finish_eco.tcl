@@ -507,8 +507,9 @@ proc eco_marker_nets {report} {
   foreach line [split $text \n] {
     if {[regexp {^violation type:} $line]} { incr markers; continue }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
+    # read as text, not as a Tcl list, which would drop the escapes that
+    # the database keeps in names such as reorder_wr_data\[67\]
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [eco_net_of $name]
       if {$net eq "NULL"} { utl::error FLW 986 "ECO: no net for the marker source $source" }
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
