@@ -1,0 +1,105 @@
+backend-17: far registers on mixed tree nets, setup buffers and marker rip-up in the ECO
+=========================================================================================
+
+Causes read from signoff-07 (runs/signoff-07.rst) and the fixes that went
+into the signoff-08 build (``ca672f3``, ``c3f0558``).
+
+Clock pin slew
+--------------
+
+signoff-07's four clock pins over 150 ps at typical (worst 458.6 ps,
+``u_stripe_bank0.write_en/CLK``) sit on ``clknet_6_6__leaf_clk_regs``,
+read from signoff-07's databases with OpenROAD (``4_1_cts.odb``,
+``5_1_grt.odb``, ``6_final.odb``): its driver ``clkbuf_6_6__f_clk_regs``
+stands at x = 1965 um and drives two leaf buffers, a dummy load, and three
+registers at x = 728, 1298 and 1476 um; the net is the same after the tree
+stage, so the tree builder made it. The spread-leaf cut of
+flow/cts_repair.tcl took only nets whose loads are all registers, and
+skipped it. The cut now also takes a tree net that drives buffers and
+registers: its driver stays, and each group of its registers more than
+100 um from the driver gets a leaf buffer below the net (the net's fanout
+does not grow). In the signoff-08 tree stage this added 10 buffers, each
+for one register (log line FLW-0991).
+
+ECO: setup stages that sizing cannot mend
+-----------------------------------------
+
+The ECO's setup repair only sizes cells. signoff-07's worst path,
+``u_table.head[0]`` to ``u_table.check_hit`` (-0.253 ns), ran through an
+``sg13g2_nand4_1`` driving 61.8 fF (slew 1.129 ns, delay 1.023 ns) and two
+``sg13g2_nand3_1`` at 0.40 and 0.48 ns; none has a larger drive. The ECO
+now reads the failing paths at slow before its sizing (``report_checks``,
+500 endpoints, one path each; each stage line parsed, a miss with no parsed
+stage stops the ECO) and hands the loads of each driver with no larger
+drive and an output slew over 0.35 ns to an ``sg13g2_buf_8`` at its pin.
+
+Trial on signoff-07's routed database (the detailed route's output before
+its ECO, its extraction, ``flow/finish_eco.tcl`` in a clone, 3 threads):
+
+==========================================  =================  =================
+Point                                       buffers first      buffers last
+==========================================  =================  =================
+drivers chosen (1,314 path stages read)     17                 17
+setup repair start, estimate                -0.427 ns          -0.247 ns
+setup repair end, estimate                  not read           -0.012 ns
+hold buffers                                1,075              106
+==========================================  =================  =================
+
+With the 17 buffers placed ahead of the repairs, their new nets had no
+parasitics, the resizer warned EST-0027 and its repairs changed (1,075 hold
+buffers where the same database took 106 without them). The buffers are
+therefore placed after the hold repair, on the drivers chosen before the
+sizing. A held clock gate among the loads (an enable input) is released for
+the move and held again (the first trial stopped with ODB-0370 on
+``u_regs.u_config_gate.u_cell``).
+
+ECO route: markers left after its passes
+----------------------------------------
+
+signoff-07's ECO route left 41 markers after ten passes, all in one spot
+beside reorder slice 0 (x 1744 to 1770 um, y 435 to 623 um): shorts of
+``reorder_wr_data[67]``, ``clknet_3_3_0_u_src_ingress.stage_clk``,
+``net29326`` and ``_13840_`` with the slice's Metal4 supply pins and with
+each other on TopMetal1. The detailed route before the ECO had no marker
+there (its 108 markers were on Metal2 in the east), so the spot came from
+the ECO's rerouted nets. After its passes and antenna rounds the ECO now
+reads its own marker report, removes the wires of every signal net that a
+marker names, and routes again, at most twice. The report parser was run
+on signoff-07's reports (41 markers, 7 nets; 108 markers, 48 nets); its
+first version lost the escapes of names such as ``reorder_wr_data\[67\]``
+and stopped with FLW-0986, fixed in ``c3f0558``.
+
+The signoff-08 build up to the ECO
+----------------------------------
+
+``make signoff NUM_CORES=12 JOBS=12`` in a clean clone of ``49fb952`` from
+an empty build folder; ``ca672f3`` was pulled into the clone before the
+tree stage began and ``c3f0558`` during the global route (neither touches
+a stage before the tree). Figures from the stage logs and from ``make
+check-clock`` on ``4_cts.odb`` with placement parasitics (setup at slow,
+hold at fast):
+
+==========================================  =================  =================
+Point                                       signoff-07         signoff-08
+==========================================  =================  =================
+placement                                   -0.176 ns          -0.093 ns
+clock tree, clk registers (estimate, slow)  2.104 to 3.290 ns  2.405 to 3.670 ns
+clock tree, clk skew / pclk skew (slow)     1.311 / n. r.      1.310 / 0.771 ns
+global route, before repair                 -2.091 ns          -2.383 ns
+global route, after repair                  -0.438 ns          -1.012 ns
+worst endpoint after repair                 u_table.check_hit  u_peer_ingress.crc[15]
+detailed route markers (6 passes)           108                368
+extraction before the ECO, setup / hold     -0.247 / -0.264    -0.888 / -0.229 ns
+==========================================  =================  =================
+
+(n. r.: not read on that database.) The worst path before the ECO runs from
+``u_peer_ingress.read_pointer`` to ``u_peer_ingress.crc[15]`` through two
+``sg13g2_xnor2_1`` that drive 113 fF and 171 fF of wire with slews of 1.45
+and 2.19 ns (1.28 and 1.79 ns of delay), the crossing between the CRC
+trees south of reorder slice 0 and the buffer registers that
+runs/backend-16-links-leaves-passes.rst names;
+it is under the Liberty slew limit (2.51 ns), so no repair took it, and
+these are the stages that the ECO's setup buffers are for (13 drivers
+chosen on this database). The placement differs from signoff-07's only by
+the restitch fix of ``62f1d4f``; the tree came out about 0.3 ns later at
+the estimate and the global route's repair did not reach this path.
