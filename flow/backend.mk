@@ -71,12 +71,17 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # round ends on its own extraction, and make eco ECO_ROUNDS=2 repairs again
 # on that.
 ECO_ROUNDS ?= 1
+# Rip-up rounds for the nets at the ECO route's last markers. Off by
+# default: on signoff-07's database the route and its antenna rounds left
+# 30 markers, and two rip-up rounds left 41 and then 55
+# (runs/backend-17-mixed-nets-eco.rst).
+ECO_MARKER_RETRIES ?= 0
 
 $(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl $(FLOW_OUT)/dce_flow.sdc
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  ECO_ROUND=$$round ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_extract && \
-	  ECO_ROUND=$$round ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$round && \
+	  ECO_ROUND=$$round ECO_STEP=repair ECO_MARKER_RETRIES=$(ECO_MARKER_RETRIES) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$round && \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/5_route.odb $@

@@ -492,12 +492,16 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 if {[check_antennas]} { utl::warn FLW 979 "ECO: antenna violations remain after three rounds" }
 
-# Markers that the route leaves are ripped up: every signal net named in the
-# report loses its wire and is routed again from its guide, up to two times.
-# In signoff-07 the ECO route left 41 markers in one spot beside reorder
-# slice 0 after ten passes, shorts of three rerouted nets (a clock trunk
-# among them) with the slice's Metal4 supply pins and with each other, which
-# the passes kept and sign-off found as 5 shorts, 1 LVS short and 1 TM1.b.
+# Markers that the route leaves can be ripped up: every signal net named in
+# the report loses its wire and is routed again from its guide, as many
+# times as ECO_MARKER_RETRIES says (make's default is 0). In signoff-07 the
+# ECO route left 41 markers in one spot beside reorder slice 0 after ten
+# passes, shorts of three rerouted nets (a clock trunk among them) with the
+# slice's Metal4 supply pins and with each other, which sign-off found as 5
+# shorts, 1 LVS short and 1 TM1.b. A trial of two rounds on signoff-07's
+# database made it worse: 12 markers after the route, 30 after its two
+# antenna rounds, then 41 and 55 after the two rip-up rounds, each net
+# routed again along the same guide.
 proc eco_marker_nets {report} {
   set channel [open $report]
   set text [read $channel]
@@ -519,7 +523,8 @@ proc eco_marker_nets {report} {
   return [list $markers $nets]
 }
 set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-for {set retry 1} {$retry <= 2} {incr retry} {
+set retries [expr {[info exists ::env(ECO_MARKER_RETRIES)] ? $::env(ECO_MARKER_RETRIES) : 0}]
+for {set retry 1} {$retry <= $retries} {incr retry} {
   lassign [eco_marker_nets $report] markers nets
   if {$markers == 0} break
   if {[dict size $nets] == 0} {
