@@ -60,11 +60,13 @@ signoff-07's ECO route left 41 markers after ten passes, all in one spot
 beside reorder slice 0 (x 1744 to 1770 um, y 435 to 623 um): shorts of
 ``reorder_wr_data[67]``, ``clknet_3_3_0_u_src_ingress.stage_clk``,
 ``net29326`` and ``_13840_`` with the slice's Metal4 supply pins and with
-each other on TopMetal1. The detailed route before the ECO had no marker
-there (its 108 markers were on Metal2 in the east), so the spot came from
-the ECO's rerouted nets. After its passes and antenna rounds the ECO now
+each other on TopMetal1. Of the 108 markers that the detailed route
+before the ECO left, two lay on Metal5 near the spot (x 1760 to 1780 um,
+y 600 to 650 um) and most of the rest on Metal2 in the east, so the shorts
+came with the ECO's rerouted nets. After its passes and antenna rounds the ECO now
 reads its own marker report, removes the wires of every signal net that a
-marker names, and routes again, at most twice. The report parser was run
+marker names, and routes again (the rounds are off by default since the
+trial below). The report parser was run
 on signoff-07's reports (41 markers, 7 nets; 108 markers, 48 nets); its
 first version lost the escapes of names such as ``reorder_wr_data\[67\]``
 and stopped with FLW-0986, fixed in ``c3f0558``.
@@ -103,3 +105,35 @@ these are the stages that the ECO's setup buffers are for (13 drivers
 chosen on this database). The placement differs from signoff-07's only by
 the restitch fix of ``62f1d4f``; the tree came out about 0.3 ns later at
 the estimate and the global route's repair did not reach this path.
+
+Trial of the ECO to its end on signoff-07's database
+----------------------------------------------------
+
+The trial above was run on (``ECO_STEP=route`` from its legalized
+checkpoint, 3 threads, with ``c3f0558``'s script; 22:26 to 01:38 UTC),
+through the route, the antenna rounds, two rip-up rounds and the ECO's own
+extraction after the route (the kit's rules, slow and fast scaled as
+sign-off scales them):
+
+==========================================  =================  =================
+Point                                       signoff-07's ECO   trial
+==========================================  =================  =================
+setup buffers                               none               17
+hold buffers                                106                106
+setup after the ECO, slow (own extraction)  -0.253 ns          -0.045 ns
+TNS after the ECO                           n. r.              -0.051 ns
+hold after the ECO, fast                    +0.031 ns          +0.031 ns
+markers after the route (ten passes)        n. r.              12
+markers after the antenna rounds            41 (three rounds)  30 (two rounds)
+markers after rip-up rounds 1 and 2         none run           41, 55
+==========================================  =================  =================
+
+(n. r.: not read.) The setup buffers take the extracted setup from -0.253 to -0.045 ns on the
+same routed database; that figure is the ECO's own extraction, not a
+sign-off run, which was not made on the trial. The rip-up rounds made the
+spot worse: every round routes the same nets along the same guides, and
+the clock trunk ``clknet_3_3_0_u_src_ingress.stage_clk`` with its double
+width takes part in every short. They are off by default now
+(``ECO_MARKER_RETRIES ?= 0``); the antenna rounds also add markers there
+(12 to 30). The spot's cause, the crossing of that trunk and the rerouted
+signal nets over the slice's Metal4 supply pins, stays open.
