@@ -9,9 +9,9 @@ document gives what the chip integrator needs to place, supply, clock, time
 and test the block. The functions, ports and registers are specified in
 "Troutdale-DCE Specification" and "Troutdale-DCE Interface".
 
-Every figure here comes from the release build of the frozen RTL and its
-sign-off run, signoff-05, and from the project's own checks on the same
-database. That database is not signed off: signoff-05 ended with SIGNOFF
+Every figure here comes from the last full build of the frozen RTL and its
+sign-off run, signoff-07, and from the project's own checks on the same
+database. That database is not signed off: signoff-07 ended with SIGNOFF
 FAIL, and the open items are listed in section 9. The tables marked as
 generated are written by ``make integration-tables`` from the reports named
 in section 1, each marker naming the run that made the table, so they are
@@ -24,10 +24,11 @@ Figure                     Value
 =========================  ====================================================
 Die                        2906.4 x 1946.7 um, class BLOCK, origin at 0, 0
 Supply                     1.2 V, five VDD and five VSS taps on TopMetal2
-Power at the peak          261.2 mW, 184.5 mW of it in the macros
+Power at the peak          260.0 mW, 184.5 mW of it in the macros
+                           (signoff-07)
 Clocks                     ``clk`` 8.0 ns, ``pclk`` 20.0 ns asynchronous,
                            ``clk`` 40.0 ns in scan shift
-Scan                       8 chains of 1,047 and 1,048 flops
+Scan                       8 chains of 1,068 flops (signoff-07)
 Memory BIST                March C- on all macros, 41 us at 125 MHz
 =========================  ====================================================
 
@@ -114,7 +115,7 @@ not simulated, because the kit's cell models have no supply pins.
 The pins by edge, as read back from the abstract, are listed below. West
 carries no pin.
 
-.. generated table pins, run signoff-05
+.. generated table pins, run signoff-07
 
 =====  ====  =================  =====================================================================
 Edge   Pins  Layers             Port groups
@@ -146,8 +147,9 @@ writes stream at one beat per cycle (38,175 to 77,148 ns), with every macro
 brought to full activity on top. A two-port macro is given a read and a
 write every cycle (9.79 mW), and a bitmap macro a write every cycle
 (10.0 mW). The macros' power is the kit's typical figure, so the power, the
-IR drop and the EM figures are estimates. The block draws 261.2 mW at the
-peak, 217.5 mA on each rail, and the reports scale every current by 1.25.
+IR drop and the EM figures are estimates. The block draws 260.0 mW at the
+peak in signoff-07, 216.7 mA on each rail, and the reports scale every
+current by 1.25.
 
 Static IR drop is linear in current, so the specification's limit of 2% per
 rail at 1.25 times the peak is 1.6% at the peak.
@@ -160,21 +162,21 @@ grid, with the chip grid taken as ideal at the taps. The sum of the five
 taps of each rail matches the rail's supply current within 0.1%. The taps,
 with their centres and currents at 1.25 times the peak, are listed below.
 
-.. generated table taps, run signoff-05
+.. generated table taps, run signoff-07
 
 ====  ===  =====  ======  ======  ======================  =============
 Rail  Tap  Edge   x (um)  y (um)  Current at 1.25 x (mA)  Share of rail
 ====  ===  =====  ======  ======  ======================  =============
-VDD   0    south  968.8   15.0    49.28                   18.1%
-VDD   1    south  1937.6  15.0    48.10                   17.7%
-VDD   2    north  484.4   1931.7  64.92                   23.9%
-VDD   3    north  1453.2  1931.7  66.41                   24.4%
-VDD   4    north  2422.0  1931.7  43.39                   16.0%
-VSS   0    south  484.4   15.0    48.22                   17.7%
-VSS   1    south  1453.2  15.0    46.05                   16.9%
-VSS   2    south  2422.0  15.0    43.39                   16.0%
-VSS   3    north  968.8   1931.7  82.20                   30.2%
-VSS   4    north  1937.6  1931.7  52.24                   19.2%
+VDD   0    south  968.8   15.0    59.20                   21.9%
+VDD   1    south  1937.6  15.0    57.29                   21.2%
+VDD   2    north  484.4   1931.7  54.83                   20.2%
+VDD   3    north  1453.2  1931.7  56.80                   21.0%
+VDD   4    north  2422.0  1931.7  42.76                   15.8%
+VSS   0    south  484.4   15.0    46.90                   17.3%
+VSS   1    south  1453.2  15.0    45.72                   16.9%
+VSS   2    south  2422.0  15.0    45.86                   16.9%
+VSS   3    north  968.8   1931.7  77.41                   28.6%
+VSS   4    north  1937.6  1931.7  54.99                   20.3%
 ====  ===  =====  ======  ======  ======================  =============
 
 3.3 IR drop
@@ -183,15 +185,16 @@ VSS   4    north  1937.6  1931.7  52.24                   19.2%
 The worst static drop of each rail at 1.25 times the peak is listed below,
 with the share of the 2% limit that the block uses. The drop of the chip
 grid up to the taps adds to the block's own, so the chip must keep its drop
-at the taps within the rest of the limit. On signoff-05 VSS leaves none.
+at the taps within the rest of the limit: on signoff-07 about a quarter
+of it on each rail.
 
-.. generated table ir-drop, run signoff-05
+.. generated table ir-drop, run signoff-07
 
 ====  ======================  =========  ========  =================  ==================  ======
 Rail  Current at 1.25 x (mA)  Drop (mV)  Drop (%)  Share of 2% limit  Worst node (um)     Result
 ====  ======================  =========  ========  =================  ==================  ======
-VDD   271.9                   22.94      1.912     95.6%              (313.44, 718.2)     within
-VSS   271.9                   24.74      2.061     103.1%             (554.118, 1266.51)  over
+VDD   270.9                   18.06      1.505     75.3%              (535.92, 732.812)   within
+VSS   270.9                   18.32      1.527     76.3%              (352.825, 1130.48)  within
 ====  ======================  =========  ========  =================  ==================  ======
 
 3.4 Electromigration
@@ -203,32 +206,30 @@ Clock trunks above the leaf buffers are held to twice the minimum width of
 their layer instead. The worst ratio of current to limit on each layer is
 listed below.
 
-.. generated table em, run signoff-05
+.. generated table em, run signoff-07
 
 ============  ===================  ===================  ======
 Layer         VDD current / limit  VSS current / limit  Result
 ============  ===================  ===================  ======
-Metal1        1.187                1.691                over
-Via1          0.071                0.095                within
-Metal2        0.100                0.105                within
-Via2          0.071                0.094                within
-Metal3        0.036                0.192                within
-Via3          0.071                0.095                within
-Metal4        0.091                0.501                within
-Via4          0.235                0.266                within
-Metal5        0.671                2.777                over
-TopVia1       0.201                0.333                within
-TopMetal1     0.381                0.372                within
-TopVia2       0.465                0.602                within
-TopMetal2     0.124                0.172                within
-Clock trunks  621 of 745 nets      at 2 x width         over
+Metal1        0.563                0.810                within
+Via1          0.100                0.115                within
+Via2          0.100                0.115                within
+Via3          0.100                0.115                within
+Metal4        0.168                0.221                within
+Via4          0.151                0.115                within
+Metal5        0.764                0.546                within
+TopVia1       0.199                0.131                within
+TopMetal1     0.470                0.393                within
+TopVia2       0.122                0.149                within
+TopMetal2     0.145                0.155                within
+Clock trunks  1179 of 1180 nets    at 2 x width         over
 ============  ===================  ===================  ======
 
-On signoff-05 the Metal1 misses are at x = 2407 to 2443 um, near the east
-spine, and the Metal5 miss is a VSS segment at (1938.8, 1833.3) um below the
-north taps. Most narrow trunk segments are Metal2 stretches of 2.1 to 3.2 um
-at default width next to a pin, just over the 2 um that the check allows for
-the router's taper.
+On signoff-07 every supply layer and via layer is within its limit; the
+worst is Metal5 on VDD at 0.764 of it. The one narrow trunk net is
+``clknet_3_1_0_u_src_ingress.stage_clk``, routed at the default width
+because its rule was dropped after a global route stopped on it
+(GRT-0183).
 
 
 4 Clocks
@@ -242,12 +243,12 @@ Metal3 in the upper half of the east edge. Both are taken as driven by an
 ``sg13g2_buf_4`` (``set_driving_cell`` in the constraints), which gives the
 slew at ``clk`` listed below. The integrator's clock must arrive no slower.
 
-.. generated table slew, run signoff-05
+.. generated table slew, run signoff-07
 
 ======  ====================
 Corner  Slew at ``clk`` (ns)
 ======  ====================
-slow    0.099
+slow    0.098
 typ     0.062
 fast    0.043
 ======  ====================
@@ -261,17 +262,17 @@ corner (``make check-clock``). The specification's limits are 3.0 ns of
 insertion at the slow corner and 0.6 ns of skew at every corner. The figures
 are listed below, and the chip balances its tree against them.
 
-.. generated table clock, run signoff-05
+.. generated table clock, run signoff-07
 
 =======  =====  =====  ==============  ==============  =========  ======
 Corner   Clock  Sinks  Registers (ns)  Macros (ns)     Skew (ns)  Result
 =======  =====  =====  ==============  ==============  =========  ======
-slow     clk    8319   2.059 to 3.103  2.022 to 2.466  1.081      fail
-slow     pclk   89     1.003 to 1.545  -               0.542      pass
-typical  clk    8319   1.357 to 2.012  1.332 to 1.598  0.679      fail
-typical  pclk   89     0.622 to 0.975  -               0.353      pass
-fast     clk    8319   0.943 to 1.432  0.937 to 1.117  0.495      pass
-fast     pclk   89     0.405 to 0.643  -               0.239      pass
+slow     clk    8481   1.784 to 2.797  1.719 to 1.945  1.078      fail
+slow     pclk   89     0.970 to 1.728  -               0.758      fail
+typical  clk    8481   1.143 to 1.864  1.083 to 1.228  0.781      fail
+typical  pclk   89     0.609 to 1.110  -               0.501      pass
+fast     clk    8481   0.769 to 1.339  0.730 to 0.836  0.608      fail
+fast     pclk   89     0.402 to 0.746  -               0.344      pass
 =======  =====  =====  ==============  ==============  =========  ======
 
 The SRAM clocks are early by design. Each macro's clock pins are taken from
@@ -371,19 +372,19 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths below
 are those traced in the final netlist by ``make check-scan``, which shifted
 a pattern through every chain with no wrong bit.
 
-.. generated table chains, run signoff-05
+.. generated table chains, run signoff-07
 
 =====  ==============  ===============  =====
 Chain  Input           Output           Flops
 =====  ==============  ===============  =====
-0      ``scan_in[0]``  ``scan_out[0]``  1048
-1      ``scan_in[1]``  ``scan_out[1]``  1048
-2      ``scan_in[2]``  ``scan_out[2]``  1048
-3      ``scan_in[3]``  ``scan_out[3]``  1048
-4      ``scan_in[4]``  ``scan_out[4]``  1048
-5      ``scan_in[5]``  ``scan_out[5]``  1048
-6      ``scan_in[6]``  ``scan_out[6]``  1047
-7      ``scan_in[7]``  ``scan_out[7]``  1047
+0      ``scan_in[0]``  ``scan_out[0]``  1068
+1      ``scan_in[1]``  ``scan_out[1]``  1068
+2      ``scan_in[2]``  ``scan_out[2]``  1068
+3      ``scan_in[3]``  ``scan_out[3]``  1068
+4      ``scan_in[4]``  ``scan_out[4]``  1068
+5      ``scan_in[5]``  ``scan_out[5]``  1068
+6      ``scan_in[6]``  ``scan_out[6]``  1068
+7      ``scan_in[7]``  ``scan_out[7]``  1068
 =====  ==============  ===============  =====
 
 7.3 Memory BIST
@@ -408,7 +409,7 @@ constant (0x3D3C2E73, or 0x520752071446069D for a bitmap macro). The runs are
 listed below. The fault-free BIST run on the final netlist is sign-off's
 ``test=bist`` gate-level run.
 
-.. generated table bist, run signoff-05
+.. generated table bist, run signoff-07
 
 =======================================  ==========================  ===========  =============  ==================  =======================  ======
 Macro with the fault                     Fault                       BIST_STATUS  Fail bit       Signature           Start to DONE read (ns)  Result
@@ -420,11 +421,11 @@ Macro with the fault                     Fault                       BIST_STATUS
 8 Clock domain crossings
 ===============================================================================
 
-The crossings found by sign-off's crossing check on signoff-05, and their
+The crossings found by sign-off's crossing check on signoff-07, and their
 schemes, are listed below. The check found no unlisted crossing and no
 register without a clock in any mode.
 
-.. generated table crossings, run signoff-05
+.. generated table crossings, run signoff-07
 
 ============  ==========================  =========  ======
 Scheme        From (first of the entry)   Crossings  Result
@@ -433,7 +434,7 @@ synchroniser  ``u_apb_bridge.req``        4          pass
 qualified     ``u_apb_bridge.req_write``  78         pass
 synchroniser  ``bist_mode``               1          pass
 reset         ``rst_n``                   4          pass
-other         ``rst_n``                   2098       pass
+other         ``rst_n``                   2260       pass
 ============  ==========================  =========  ======
 
 The APB bridge is the only crossing between clocks, a four-phase handshake
@@ -446,12 +447,15 @@ are false paths.
 9 Open items and estimates
 ===============================================================================
 
-signoff-05 ended with SIGNOFF FAIL, with these open items: setup at the slow
-corner (-1.702 ns over 29 endpoints, in the APB register read decode), hold
-in shift mode (-0.324 ns), clock skew (1.081 ns at slow) and insertion
-(3.103 ns), slew and load on 27 and 35 pins, 5 antenna nets, 19 routing
-shorts, 2 LVS shorts, 1 DRC marker, VSS IR drop and supply EM (sections 3.3
-and 3.4). The hand-off views are those of this database.
+signoff-07 ended with SIGNOFF FAIL, with these open items: setup at the slow
+corner (-0.253 ns over 44 endpoints, in the table lookup), hold at the first
+flop of the unbuffered port ``scan_in[0]`` (-0.070 ns at fast), five
+``scan_in`` ports without an input buffer, clock pin slew (458.6 ps at
+typical on 4 pins), clock skew in the project's own check (clk 1.078 ns at
+slow, pclk 0.758 ns), one trunk net at the default width, and 5 routing
+shorts, 1 LVS short and 1 DRC marker in one spot beside reorder slice 0.
+The hand-off views are those of this database, and ``signoff run --release``
+on it also ended with SIGNOFF FAIL (runs/signoff-07.rst).
 
 The following were not run: dynamic IR drop, EM of signal and clock nets by
 current, timing models of the bist and shift modes (the Liberty files model

@@ -45,3 +45,7 @@ grt-full-8d864c7,08a8387,global route of the first signoff-07 attempt (sibling l
 grt-incr-t,5f69f0e,trial global route on the same tree (4 threads); repair passes after the first full route routed incrementally,-0.694,-3.744,-0.808,0,,,
 signoff-07-grt,5f69f0e,global route of the signoff-07 build (leaf buffers below the leaf where the parent is full; incremental passes),-0.438,-4.625,-0.477,0,,,
 signoff-07,4c0771e,full sign-off run (restitched scan; cut clock leaves; incremental global-route passes; 6 detailed-route passes; ECO with registers free; one round),-0.253,-2.523,-0.070,0,12,1120396,41011
+signoff-08-place,49fb952,detailed place (make signoff from an empty folder),-0.093,-0.731,-0.589,,,,
+signoff-08-grt,ca672f3,global route after repair (mixed tree nets cut),-1.012,-7.835,-0.295,0,,,
+signoff-08-drt,ca672f3,detailed route (six passes and one antenna round) and extraction before the ECO,-0.888,-3.928,-0.229,,368,,
+backend-17-eco-trial,c3f0558,ECO on signoff-07's routed database with setup buffers and two rip-up rounds (ECO's own extraction),-0.045,-0.051,0.031,,55,,

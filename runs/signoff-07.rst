@@ -96,9 +96,7 @@ Causes of what is left
   they were not read further in this session.
 - The pclk skew grew with the leaf cut, which the APB tree also received.
 
-Not run on this build: ``signoff run --release``, ``make views-readback``,
-``make check-bist-netlist`` and ``make integration-tables`` (time), so
-doc/integration.rst still carries signoff-05's tables. ``make views`` ran
+``make views`` ran
 within ``make signoff`` and wrote GDS, LEF, Liberty and SPEF at each
 corner, both netlists and the SDC of each mode under build/handoff; its
 IR report at 1.25 times the peak (325.1 mW) reads 18.06 mV (1.505%) on
@@ -106,3 +104,40 @@ VDD and 18.32 mV (1.527%) on VSS against 2%, and its EM report passes the
 supply grid and lists the one narrow trunk net. ``make signoff`` ended
 with status 1, since the sign-off verdict and the clock and trunk checks
 fail.
+
+Hand-off checks and the release run (next session)
+---------------------------------------------------
+
+Made on the same build folder after the session that built it:
+
+- ``make views-readback`` (1 minute, in the build's clone): READBACK PASS
+  abstract and Liberty (2906.4 x 1946.7 um, class BLOCK; north 181 pins on
+  Metal2 and TopMetal1, south 556 on Metal2, east 108 on Metal3, west none;
+  five VDD and five VSS taps on TopMetal2; Liberty at slow, typical and fast
+  with the abstract's 845 pins), READBACK PASS netlist ``dce.v`` compiled
+  by Icarus, READBACK PASS parasitics at slow, typical and fast (0
+  unannotated drivers with loads; worst func setup -0.372 ns at slow, read
+  with the views' SDC, which is not sign-off's).
+- ``make check-bist-netlist`` (48 seconds): with a stuck-at fault planted in
+  ``u_stripe_bank1.u_slice1_ram`` and a coupling fault in
+  ``u_bitmap.g_macro[1]``, March C- through APB on the final netlist
+  flagged exactly the planted macro each time (BIST NETLIST PASS, expected
+  masks 00000000100000 and 10000000000000), the other macros keeping the
+  constant signature.
+- ``make integration-tables HANDOFF_RUN=signoff-07``: TABLES PASS, 9 tables
+  of doc/integration.rst rewritten from this build's reports; the text
+  around them was brought to signoff-07's figures by hand.
+- ``signoff run signoff/dce.toml --release -j 8`` from the main checkout
+  with its build link on this build folder (so the lock is compared), 19
+  minutes::
+
+     SIGNOFF FAIL dce (not signed off): 24 passed; failed: routing, drc,
+     lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+     levels, faults
+
+  The misses are those of the recorded run above; lock and record pass.
+  Under ``--release`` the open items count as failures, and the kit's
+  extra rule decks were not run (over 10,000 cells, as the command notes).
+  This is a release run on a build that was restarted at several stages,
+  not release 1.0.
+

@@ -30,10 +30,11 @@ detailed route         22:53 to 23:43  six passes and one antenna round, 368
                                        markers (260 shorts), most on Metal2 in the
                                        east (x 2200 to 2400 um) and Metal4 near x
                                        2000 um
-ECO round 1            23:44 to (stop) extraction -0.888 ns setup (TNS -3.928 ns),
+ECO round 1            23:44 to 01:53 extraction -0.888 ns setup (TNS -3.928 ns),
                                        -0.229 ns hold; sizing -0.532 ns on the
                                        estimate; 13 setup drivers chosen; the hold
-                                       repair ran over 100 minutes on one thread
+                                       repair ran for two hours on one thread and
+                                       was stopped by hand
 =====================  ==============  =============================================
 
 The global route missed the judging point of the flow (setup within about

@@ -22,35 +22,46 @@ BIST and host logic.
 
 ## Status
 
-The design is **not signed off**. The last full run is signoff-07
-(runs/signoff-07.rst): `make signoff NUM_CORES=12 JOBS=12` in clean clones
-of main, restarted at the tree stage and at detailed routing as the
-scripts changed (the record names the commit of each stage; the build
-inputs equal those of `4c0771e`), then `signoff run signoff/dce.toml
---record`, the own checks and the views. Its verdict is SIGNOFF FAIL with
-22 checks passing; routing, DRC and LVS fail, and slack, clocks and
-electrical are open, each miss with its row in `signoff/pending`:
+The design is **not signed off**, and release 1.0 is not made. The last
+full sign-off run is signoff-07 (runs/signoff-07.rst): `make signoff
+NUM_CORES=12 JOBS=12` in clean clones of main, restarted at the tree stage
+and at detailed routing as the scripts changed (the record names the commit
+of each stage; the build inputs equal those of `4c0771e`), then `signoff
+run signoff/dce.toml --record`, the own checks and the views. Its verdict
+is SIGNOFF FAIL with 22 checks passing; routing, DRC and LVS fail, and
+slack, clocks and electrical are open, each miss with its row in
+`signoff/pending`. `signoff run signoff/dce.toml --release` on the same
+build, from this checkout so that the lock is compared, also ended with
+SIGNOFF FAIL (24 passed; routing, DRC, LVS, slack, clocks and electrical
+failed), and `make views-readback`, `make check-bist-netlist` and `make
+integration-tables` passed on it; doc/integration.rst carries its figures.
 
-- setup -0.253 ns at slow (44 endpoints; signoff-06: -2.143 ns), hold
-  -0.070 ns at fast at the first flop of an unbuffered scan port;
-- five scan_in ports without a buffer, a fault of the scan restitch that
-  is fixed in `62f1d4f` but not yet built;
+- setup -0.253 ns at slow (44 endpoints), hold -0.070 ns at fast at the
+  first flop of an unbuffered scan port;
+- five scan_in ports without a buffer, a fault of the scan restitch fixed
+  in `62f1d4f`;
 - 5 shorts, 1 LVS short and 1 TM1.b marker in one spot beside reorder
   slice 0, left by the ECO route;
-- clock pin slew 459 ps on 4 pins (signoff-06: 883 ps on 148), and the own
-  clock check's skew (clk 1.078 ns at slow, pclk 0.758 ns) and trunk check
-  (one net without its rule).
+- clock pin slew 459 ps on 4 pins, and the own clock check's skew (clk
+  1.078 ns at slow, pclk 0.758 ns) and trunk check (one net without its
+  rule).
 
-Slew, load and fanout now pass at every corner, and so do port skew,
-antenna, IR (1.22%), EM, scan shift and the four-state check. The causes,
-fixes and trials of this build are in runs/backend-16-links-leaves-passes.rst.
+The first `make signoff` from an empty build folder in one make call,
+signoff-08 (runs/signoff-08.rst), was stopped in its ECO after its hold
+repair had run two hours in a congested incremental global route; it has
+no verdict. Its global route ended at -1.012 ns (signoff-07: -0.438 ns).
+The fixes made since signoff-07 (runs/backend-17-mixed-nets-eco.rst):
+leaf buffers for far registers on tree nets that also drive buffers (the
+cause of the 4 slow clock pins), and ECO buffers at setup-path drivers
+that have no larger drive, which took the ECO's own extraction of
+signoff-07's database from -0.253 to -0.045 ns in a trial; no sign-off
+run has measured either yet. A rip-up of the nets at the ECO route's
+last markers made that spot worse in the trial and is off by default.
 
-What was not run: `signoff run --release`, `make views-readback`, `make
-check-bist-netlist` and `make integration-tables` on signoff-07, so
-doc/integration.rst still carries signoff-05's figures; the sign-off
-command's extra DRC decks (as at a release, its main deck runs); a build
-of one commit from an empty folder in a single make call; any silicon
-measurement. Earlier fixes and findings are in runs/history.rst.
+What was not run: a sign-off run on a build with these fixes; the sign-off
+command's extra DRC decks (the command leaves them out of a design of
+this size); any silicon measurement. Earlier fixes and findings are in
+runs/history.rst.
 
 ## Targets and results
 
@@ -78,7 +89,7 @@ of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 | Routing, DRC, LVS | clean | 5 shorts and 7 more markers, 1 TM1.b, 1 LVS short, in one spot | signoff-07 |
 | Antenna | no net over the rule | 0 | signoff-07 |
 | Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-07, `make check-scan` |
-| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim), detects injected faults | signoff-07, CI |
+| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim); on the final netlist each of two planted macro faults is flagged in BIST_STATUS with its own signature | signoff-07, `make check-bist-netlist` |
 
 ## Using the repository
 
