@@ -137,3 +137,29 @@ width takes part in every short. They are off by default now
 (``ECO_MARKER_RETRIES ?= 0``); the antenna rounds also add markers there
 (12 to 30). The spot's cause, the crossing of that trunk and the rerouted
 signal nets over the slice's Metal4 supply pins, stays open.
+
+The trial's database was then finished with the flow's own targets
+(``do-finish``, whose final report stopped without a message during the
+VSS drop analysis after writing ``6_final.odb``, and ``do-gds``), and
+judged with ``signoff run signoff/dce.toml --only slack,electrical,clocks
+-j 8`` in the trial's clone (run ``backend-17-eco-trial-signoff``, 7
+minutes; verdict SIGNOFF PARTIAL, since the other checks were left out):
+
+==========================================  =================  =================
+Item (sign-off)                             signoff-07         trial
+==========================================  =================  =================
+setup, slow, func and bist                  -0.253 ns, 44      -0.075 ns, 1
+                                            endpoints          endpoint
+worst setup path                            u_table.head[0]    u_table.head[0]
+                                            to check_hit       to the enable of
+                                                               u_peer_ingress.
+                                                               u_delay0_gate
+hold, fast                                  -0.070 ns          -0.069 ns
+clock pin slew, typical                     458.6 ps, 4 pins   460.8 ps, 4 pins
+port buffers                                5 scan_in ports    5 scan_in ports
+==========================================  =================  =================
+
+Hold, clock pin slew and port buffers stay as they were, since this
+database has signoff-07's placement and tree, without the restitch fix
+and the mixed-net leaf buffers. Routing, DRC and LVS were not judged on
+it; the ECO's report left 55 markers.

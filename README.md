@@ -53,9 +53,10 @@ no verdict. Its global route ended at -1.012 ns (signoff-07: -0.438 ns).
 The fixes made since signoff-07 (runs/backend-17-mixed-nets-eco.rst):
 leaf buffers for far registers on tree nets that also drive buffers (the
 cause of the 4 slow clock pins), and ECO buffers at setup-path drivers
-that have no larger drive, which took the ECO's own extraction of
-signoff-07's database from -0.253 to -0.045 ns in a trial; no sign-off
-run has measured either yet. A rip-up of the nets at the ECO route's
+that have no larger drive, which took setup on signoff-07's database
+from -0.253 ns (44 endpoints) to -0.075 ns (1 endpoint) in a trial judged
+by `signoff run --only slack,electrical,clocks`; the leaf buffers have not
+been through a sign-off run yet. A rip-up of the nets at the ECO route's
 last markers made that spot worse in the trial and is off by default.
 
 What was not run: a sign-off run on a build with these fixes; the sign-off
