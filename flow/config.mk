@@ -94,6 +94,8 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
 export CTS_GATE_CENTRE ?= 0
 export CTS_GATE_CLONE  ?= 0
 export CTS_PIN_TRUNK   ?= 0
+# 1 leaves the pclk tree out of the spread-leaf cut (flow/cts_repair.tcl)
+export CTS_SPREAD_SKIP_PCLK ?= 0
 export CTS_LEAF_CENTRE ?= 0
 
 # ------------------------------------------------------------ global route

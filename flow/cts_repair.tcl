@@ -260,6 +260,33 @@ proc leaf_groups {members limit} {
 }
 
 set leaf_limit [expr {100 * [$block getDbUnitsPerMicron]}]
+
+# With CTS_SPREAD_SKIP_PCLK = 1 the nets of the APB clock's tree (every
+# clock net reached from the pclk port through the tree's cells) are left
+# as the builder made them. signoff-07's pclk skew (0.758 ns at slow, own
+# clock check) grew from signoff-06's 0.586 ns when the cut was first
+# applied to that tree too. A trial setting, off by default until a build
+# shows its effect.
+set spread_skipped [dict create]
+if {[info exists ::env(CTS_SPREAD_SKIP_PCLK)] && $::env(CTS_SPREAD_SKIP_PCLK)} {
+  set front [list [[$block findBTerm pclk] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $spread_skipped [$net getName]]} continue
+      dict set spread_skipped [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach out [[$iterm getInst] getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          if {[[$out getNet] getSigType] eq "CLOCK"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  utl::info FLW 992 "spread leaves: [dict size $spread_skipped] nets of the pclk tree left out"
+}
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set spread_nets 0
 set spread_buffers 0
@@ -269,6 +296,7 @@ set spread_mixed 0
 set mixed_index 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
+  if {[dict exists $spread_skipped [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   set members {}

@@ -163,3 +163,25 @@ Hold, clock pin slew and port buffers stay as they were, since this
 database has signoff-07's placement and tree, without the restitch fix
 and the mixed-net leaf buffers. Routing, DRC and LVS were not judged on
 it; the ECO's report left 55 markers.
+
+Trial: the APB clock's tree left out of the leaf cut
+----------------------------------------------------
+
+``CTS_SPREAD_SKIP_PCLK = 1`` (off by default) leaves the 29 nets reached
+from the ``pclk`` port out of the spread-leaf cut. Tree stage alone on
+signoff-08's placement (``do-cts``, 4 threads), then ``make check-clock``
+on ``4_cts.odb`` with placement parasitics (run ``backend-17-cts-pclk``):
+
+==========================  =================  =================
+pclk registers, skew        signoff-08 tree    trial
+==========================  =================  =================
+slow                        1.141 to 1.913 ns  1.141 to 1.789 ns
+                            (0.771 ns)         (0.648 ns)
+typical                     0.549 ns           0.470 ns
+fast                        0.414 ns           0.359 ns
+==========================  =================  =================
+
+clk is the same in both (1.310 ns of skew at slow). The trial is an
+estimate before routing; whether the APB tree's clock pin slews stay
+within 150 ps without the cut was not measured, so the setting stays off
+until a build shows both.

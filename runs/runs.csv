@@ -50,3 +50,4 @@ signoff-08-grt,ca672f3,global route after repair (mixed tree nets cut),-1.012,-7
 signoff-08-drt,ca672f3,detailed route (six passes and one antenna round) and extraction before the ECO,-0.888,-3.928,-0.229,,368,,
 backend-17-eco-trial,c3f0558,ECO on signoff-07's routed database with setup buffers and two rip-up rounds (ECO's own extraction),-0.045,-0.051,0.031,,55,,
 backend-17-eco-trial-signoff,c3f0558,signoff run --only slack electrical clocks on the trial's database,-0.075,-0.075,-0.069,,,,
+backend-17-cts-pclk,f857004,clock tree only on signoff-08's placement with the pclk tree out of the leaf cut (pclk skew 0.648 ns at slow on placement parasitics; signoff-08 0.771),,,,,,,
