@@ -288,7 +288,22 @@ if {$::env(ECO_STEP) ne "route"} {
       if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
     }
   }
+  # The hold repair estimates the nets that it makes from their places.
+  # On a routed database repair_timing takes the routed source, and every
+  # hold buffer then routes its nets again through the incremental global
+  # route; in signoff-08's database, whose incremental route carried
+  # overflow, that ran two hours on one thread without an end
+  # (runs/signoff-08.rst). A hold buffer stands beside its load, so its
+  # short nets are estimated from their places, the unchanged nets keep the
+  # extracted parasitics, and the extraction after the route times them
+  # all. On signoff-08's database the repair then took seconds, with 54
+  # buffers for 1,039 endpoints (runs/backend-18).
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} { return 0 }
+  est::set_parasitics_src placement
   repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
 
   # The setup buffers are placed last: a net made here has no parasitics,
   # and with 17 such nets ahead of the repairs (a trial on signoff-07's

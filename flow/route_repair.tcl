@@ -14,6 +14,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+# A slew limit of 1.0 ns for the repair, below the library's 2.51 ns. In
+# signoff-08 the worst path (u_peer_ingress.read_pointer to crc[15], -1.012
+# ns after this stage, -0.888 ns extracted) ran through two sg13g2_xnor2_1
+# of the CRC's parity trees driving 113 and 171 fF at 1.45 and 2.19 ns of
+# slew, 3.07 ns of its delay, which the library's limit let stand. With this
+# limit, on signoff-08's unrepaired global route, the first pass repaired
+# 1,199 nets instead of 317 and its setup repair ended at -0.455 ns on the
+# estimate instead of -1.934 ns (runs/backend-18).
+set_max_transition 1.0 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
