@@ -51,3 +51,5 @@ signoff-08-drt,ca672f3,detailed route (six passes and one antenna round) and ext
 backend-17-eco-trial,c3f0558,ECO on signoff-07's routed database with setup buffers and two rip-up rounds (ECO's own extraction),-0.045,-0.051,0.031,,55,,
 backend-17-eco-trial-signoff,c3f0558,signoff run --only slack electrical clocks on the trial's database,-0.075,-0.075,-0.069,,,,
 backend-17-cts-pclk,f857004,clock tree only on signoff-08's placement with the pclk tree out of the leaf cut (pclk skew 0.648 ns at slow on placement parasitics; signoff-08 0.771),,,,,,,
+backend-18-grt-slew-limit,5a098f4,global route repair on signoff-08's unrepaired route with the 1.0 ns slew limit (signoff-08: -1.012 / -7.835 / -0.295),-0.281,-3.635,-0.326,0,,,
+backend-18-eco-hold-placement,5a098f4,ECO on signoff-08's routed database with the hold repair on placement estimates (ECO's own extraction; before -0.888 / -0.229),-0.248,-0.336,0.021,,55,,
