@@ -5,17 +5,17 @@ dce,bench_direct_latency_cycles,7
 dce,bench_peak_end_ns,77148
 dce,bench_peak_start_ns,38175
 dce,bench_rebuilt_alone_latency_cycles,11
-dce,cell_area_um2,1.1204e+06
+dce,cell_area_um2,1.15637e+06
 dce,core_area_um2,5.55318e+06
 dce,die_area_um2,5.65789e+06
-dce,excepted_endpoints,5076
+dce,excepted_endpoints,5086
 dce,exceptions,23
-dce,hold_slack_ns,-0.069793
+dce,hold_slack_ns,-0.010597
 dce,max_delays_ns,8
 dce,multicycles,3
 dce,period_ns,8
-dce,power_mw,260.041
-dce,setup_slack_ns,-0.252759
+dce,power_mw,261.519
+dce,setup_slack_ns,-0.067525
 dce,synth_cells,41011
-dce,timed_endpoints,71406
-dce,wire_length_um,5.76118e+06
+dce,timed_endpoints,71411
+dce,wire_length_um,5.85263e+06

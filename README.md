@@ -10,87 +10,78 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed design of signoff-07, the last build of
+The picture shows the routed design of signoff-09, the last build of
 the frozen RTL (`doc/layout.png`, made from its GDS by
 flow/finish_image.py with the arguments of `make layout-final`;
-`doc/layout_placed.png` shows the
-placement): three columns of two-port macros in four
-rows (stripe bank 0, stripe bank 1, reorder queue, one 32-bit slice a row), the
-two bitmap macros at the north edge and the east spine with the APB, register,
-BIST and host logic.
+`doc/layout_placed.png` shows its placement, by `make layout-image`): three
+columns of two-port macros in four rows (stripe bank 0, stripe bank 1,
+reorder queue, one 32-bit slice a row), the two bitmap macros at the north
+edge and the east spine with the APB, register, BIST and host logic.
 
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not made. The last
-full sign-off run is signoff-07 (runs/signoff-07.rst): `make signoff
-NUM_CORES=12 JOBS=12` in clean clones of main, restarted at the tree stage
-and at detailed routing as the scripts changed (the record names the commit
-of each stage; the build inputs equal those of `4c0771e`), then `signoff
+full sign-off run is signoff-09 (runs/signoff-09.rst): `make signoff
+NUM_CORES=11 JOBS=11` in a clean clone of main, from an empty build folder
+in one make call, every stage on the content of `5a098f4`, then `signoff
 run signoff/dce.toml --record`, the own checks and the views. Its verdict
-is SIGNOFF FAIL with 22 checks passing; routing, DRC and LVS fail, and
-slack, clocks and electrical are open, each miss with its row in
-`signoff/pending`. `signoff run signoff/dce.toml --release` on the same
-build, from this checkout so that the lock is compared, also ended with
-SIGNOFF FAIL (24 passed; routing, DRC, LVS, slack, clocks and electrical
-failed), and `make views-readback`, `make check-bist-netlist` and `make
-integration-tables` passed on it; doc/integration.rst carries its figures.
+is SIGNOFF FAIL with 22 checks passing. The clocks and electrical checks
+failed only on their pending rows, since everything they measure now
+passes, and those rows were removed; routing, DRC, LVS and slack are open,
+each miss with its row in `signoff/pending`. `signoff run signoff/dce.toml
+--release` on the same build, from this checkout so that the lock is
+compared, RELEASE_RESULT. `make views`, `make views-readback`, `make
+check-bist-netlist` and `make integration-tables` passed on it;
+doc/integration.rst carries its figures.
 
-- setup -0.253 ns at slow (44 endpoints), hold -0.070 ns at fast at the
-  first flop of an unbuffered scan port;
-- five scan_in ports without a buffer, a fault of the scan restitch fixed
-  in `62f1d4f`;
-- 5 shorts, 1 LVS short and 1 TM1.b marker in one spot beside reorder
-  slice 0, left by the ECO route;
-- clock pin slew 459 ps on 4 pins, and the own clock check's skew (clk
-  1.078 ns at slow, pclk 0.758 ns) and trunk check (one net without its
-  rule).
+- setup -0.068 ns at slow (10 endpoints, TNS -0.170 ns), SRAM read paths
+  of reorder slice 0 first: the macro's clock pins are reached 0.225 ns
+  after its capture flops, where the tree stage put them 0.3 ns ahead;
+  hold -0.010 ns at fast at the first flop of `peer_data[27]`;
+- 3 shorts, 2 LVS shorts and 1 TM1.b marker in one spot over reorder slice
+  0's macro, where two clock trunks of the source ingress cross it on
+  Metal4 among the macro's supply columns; the ECO's first route cleared
+  the spot, and its antenna rounds brought back 12 markers;
+- the own clock check's skew: clk 1.251 ns at slow, pclk 0.700 ns.
 
-The first `make signoff` from an empty build folder in one make call,
-signoff-08 (runs/signoff-08.rst), was stopped in its ECO after its hold
-repair had run two hours in a congested incremental global route; it has
-no verdict. Its global route ended at -1.012 ns (signoff-07: -0.438 ns).
-The fixes made since signoff-07 (runs/backend-17-mixed-nets-eco.rst):
-leaf buffers for far registers on tree nets that also drive buffers (the
-cause of the 4 slow clock pins), and ECO buffers at setup-path drivers
-that have no larger drive, which took setup on signoff-07's database
-from -0.253 ns (44 endpoints) to -0.075 ns (1 endpoint) in a trial judged
-by `signoff run --only slack,electrical,clocks`; the leaf buffers have not
-been through a sign-off run yet. A rip-up of the nets at the ECO route's
-last markers made that spot worse in the trial and is off by default.
+Fixed in this build (runs/backend-18-slew-limit-eco-hold.rst): a slew
+limit of 1.0 ns for the global route's repair (its end went from -1.012
+to -0.281 ns on signoff-08's route), and the ECO's hold repair on
+placement estimates, which had stalled for two hours in signoff-08. Clock
+pin slew (102.8 ps at typical), port buffers and the trunk check now pass.
 
-What was not run: a sign-off run on a build with these fixes; the sign-off
-command's extra DRC decks (the command leaves them out of a design of
-this size); any silicon measurement. Earlier fixes and findings are in
-runs/history.rst.
+What was not run: the sign-off command's extra DRC decks (the command
+leaves them out of a design of this size); any silicon measurement.
+Earlier fixes and findings are in runs/history.rst and the run records.
 
 ## Targets and results
 
-Figures come from signoff-07. The limits are the requirements' and those
+Figures come from signoff-09. The limits are the requirements' and those
 of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 `runs/signoff.csv` holds the figures that the sign-off command recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-07 |
-| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,573 logic cells without buffers and ties, 41,011 at synthesis, 57,758 placed | signoff-07 |
-| Macros | 14 at full size | 14 placed, 2,108,006 um2 | signoff-07 |
-| Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 58.1% of the core used | signoff-07 |
-| Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-07 (bench) |
-| Function | bench, coverage 90%, mutants | 11 runs pass on the RTL and both netlists; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-07 |
-| Setup, every mode | no violation | -0.253 ns at slow in func and bist (44 endpoints); shift +1.851 ns | signoff-07 |
-| Hold, every corner | no violation | -0.070 ns at fast, -0.042 ns at typical, -0.021 ns at slow (scan_in[0]) | signoff-07 |
-| Slew, load, fanout | Liberty and macro limits | pass; 5 scan_in ports unbuffered | signoff-07 |
-| Clock insertion delay | at most 3.0 ns | 2.797 ns at slow | signoff-07, `make check-clock` |
-| Clock skew | at most 0.6 ns | clk 1.078 ns at slow, 0.781 ns at typical, 0.608 ns at fast; pclk 0.758 ns at slow | signoff-07, `make check-clock` |
-| Clock pin slew, port skew | 150 ps at typical; 0.5 ns | 459 ps on 4 of 8,544 pins; clk 0.419 ns, pclk 0.456 ns | signoff-07 |
-| Power | reported | 260.0 mW at the peak workload (macros 184.5 mW) | signoff-07 |
-| Static IR drop | 1.6% at the peak | 1.22% VSS, 1.20% VDD | signoff-07 |
-| EM at 1.25 x peak | 60% of the LEF DC limit | Metal1 0.563, Metal5 0.764 of that limit | signoff-07, `make check-em` |
-| Routing, DRC, LVS | clean | 5 shorts and 7 more markers, 1 TM1.b, 1 LVS short, in one spot | signoff-07 |
-| Antenna | no net over the rule | 0 | signoff-07 |
-| Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-07, `make check-scan` |
-| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim); on the final netlist each of two planted macro faults is flagged in BIST_STATUS with its own signature | signoff-07, `make check-bist-netlist` |
+| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-09 |
+| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,573 logic cells without buffers and ties, 41,011 at synthesis, 59,542 placed | signoff-09 |
+| Macros | 14 at full size | 14 placed, 2,108,006 um2 | signoff-09 |
+| Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 58.8% of the core used | signoff-09 |
+| Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-09 (bench) |
+| Function | bench, coverage 90%, mutants | bench, gatesim and equivalence pass; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-09 |
+| Setup, every mode | no violation | -0.068 ns at slow in func and bist (10 endpoints); shift +2.560 ns | signoff-09 |
+| Hold, every corner | no violation | -0.010 ns at fast in every mode (1 endpoint, peer_data[27]); +0.039 ns at typical, +0.043 ns at slow | signoff-09 |
+| Slew, load, fanout | Liberty and macro limits | pass, port buffers pass | signoff-09 |
+| Clock insertion delay | at most 3.0 ns | 2.897 ns at slow | signoff-09, `make check-clock` |
+| Clock skew | at most 0.6 ns | clk 1.251 ns at slow, 0.897 ns at typical, 0.676 ns at fast; pclk 0.700 ns at slow | signoff-09, `make check-clock` |
+| Clock pin slew, port skew | 150 ps at typical; 0.5 ns | 102.8 ps; clk 0.397 ns, pclk 0.452 ns at slow | signoff-09 |
+| Power | reported | 261.5 mW at the peak workload (macros 184.5 mW) | signoff-09 |
+| Static IR drop | 1.6% at the peak | 1.236% (14.83 mV on VDD, 14.71 mV on VSS) | signoff-09 |
+| EM at 1.25 x peak | 60% of the LEF DC limit | Metal5 0.766, Metal1 0.641 of that limit; every trunk at its width | signoff-09, `make check-em`, `make check-trunk` |
+| Routing, DRC, LVS | clean | 3 shorts and 3 spacing markers, 1 TM1.b, 2 LVS shorts, in one spot | signoff-09 |
+| Antenna | no net over the rule | 0 | signoff-09 |
+| Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-09, `make check-scan` |
+| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim); on the final netlist each of two planted macro faults is flagged in BIST_STATUS with its own signature | signoff-09, `make check-bist-netlist` |
 
 ## Using the repository
 
