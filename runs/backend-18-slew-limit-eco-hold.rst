@@ -105,3 +105,29 @@ route (0.100 ns at the end of the repair, +0.021 ns extracted), and the
 margin of 0.1 ns covered it on this database. signoff-08's database is not
 the build that sign-off judged; the same ECO on signoff-09 is in
 runs/signoff-09.rst.
+
+Trial, rejected: less Metal4 over the macros at the global route
+----------------------------------------------------------------
+
+signoff-09's markers sit over reorder slice 0's macro, where the macro's
+full-height Metal4 supply and blockage columns cover 73% of its width
+(68% on a bitmap macro; read from the kit's LEF). A trial on signoff-09's
+tree database (``5a098f4`` with one addition to flow/route_layers.tcl in a
+clone: ``set_global_routing_region_adjustment`` of 0.5 on Metal4 over each
+macro, 4 threads) ran the global route and its repair:
+
+=========================================  =================  =================
+Point (fitted parasitics, slow)            signoff-09         Metal4 over macros
+                                                              reduced by 0.5
+=========================================  =================  =================
+global route, before repair                -2.383 ns          -4.419 ns
+pass 1 setup repair start (estimate)       -1.461 ns          -1.898 ns
+before pass 4                              -0.352 ns          -0.689 ns
+end of stage, setup / TNS                  -0.281 / -3.638    -0.644 / -14.397
+end of stage, hold                         -0.326 ns          -0.892 ns
+=========================================  =================  =================
+
+The detours it forced took the tree's nets too: at its end the inputs of
+the source ingress's tree buffers (``clkbuf_5_5__f_u_src_ingress.stage_clk``
+and others) read 1.77 ns of slew. It was not routed in detail, and the
+setting is not on main.

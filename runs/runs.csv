@@ -53,3 +53,8 @@ backend-17-eco-trial-signoff,c3f0558,signoff run --only slack electrical clocks 
 backend-17-cts-pclk,f857004,clock tree only on signoff-08's placement with the pclk tree out of the leaf cut (pclk skew 0.648 ns at slow on placement parasitics; signoff-08 0.771),,,,,,,
 backend-18-grt-slew-limit,5a098f4,global route repair on signoff-08's unrepaired route with the 1.0 ns slew limit (signoff-08: -1.012 / -7.835 / -0.295),-0.281,-3.635,-0.326,0,,,
 backend-18-eco-hold-placement,5a098f4,ECO on signoff-08's routed database with the hold repair on placement estimates (ECO's own extraction; before -0.888 / -0.229),-0.248,-0.336,0.021,,55,,
+backend-18-grt-m4-macros,5a098f4,global route repair on signoff-09's tree with Metal4 over the macros reduced by 0.5 (rejected; signoff-09 -0.281 / -3.638 / -0.326),-0.644,-14.397,-0.892,0,,,
+signoff-09-grt,5a098f4,global route and repair (fitted parasitics),-0.281,-3.638,-0.326,0,,,
+signoff-09-route,5a098f4,detailed route (14 passes),,,,,172,,
+signoff-09-eco,5a098f4,ECO round 1 (own extraction after; 419 hold buffers),-0.022,-0.032,0.003,,12,,
+signoff-09,5a098f4,sign-off run (SIGNOFF FAIL 22 passed; clocks and electrical failed only on their pending rows),-0.068,-0.170,-0.010,,1,1156370,59542

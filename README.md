@@ -31,7 +31,8 @@ failed only on their pending rows, since everything they measure now
 passes, and those rows were removed; routing, DRC, LVS and slack are open,
 each miss with its row in `signoff/pending`. `signoff run signoff/dce.toml
 --release` on the same build, from this checkout so that the lock is
-compared, RELEASE_RESULT. `make views`, `make views-readback`, `make
+compared, ended with SIGNOFF FAIL, 26 passed (routing, DRC, LVS and slack
+failed; lock and record passed). `make views`, `make views-readback`, `make
 check-bist-netlist` and `make integration-tables` passed on it;
 doc/integration.rst carries its figures.
 
