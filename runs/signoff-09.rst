@@ -161,12 +161,23 @@ checkout with its build link on this build folder:
 What is left, and the next attempts
 -----------------------------------
 
-- Marker spot over reorder slice 0 (routing, DRC, LVS): the ECO's route
-  was clean after its eighth pass and its antenna rounds brought the
-  markers back, so the antenna repair of the ECO is the next place to look,
-  together with the clock trunks that cross the macro on Metal4. Less
-  Metal4 over the macros at the global route made timing worse
-  (runs/backend-18-slew-limit-eco-hold.rst) and is not taken.
+- Marker spot over reorder slice 0 (routing, DRC, LVS): every net in the
+  markers crosses the macro from south to north, read from the final
+  database with OpenROAD. ``net32317`` and ``net37785`` are the outputs of
+  two of the ECO's hold delay cells (``hold32326`` at (1730.9, 381.8) um
+  and ``hold37794`` at (1728.5, 378.0) um, below the macro's south edge at
+  408.2 um) to buffers at y 650 to 654 um, above its north edge at 628.0
+  um; ``net26001`` runs from an ``sg13g2_buf_8`` at y 381.8 um to loads at
+  y 658 to 665 um; the trunks of the two gated clocks of the source ingress's input
+  buffers drive tree buffers on both sides. The source ingress's logic
+  stands on both sides of the macro, so its nets cross it, and over the
+  macro Metal4 is left only in the gaps between its supply columns. The
+  ECO's route was clean after its eighth pass and its antenna rounds (one
+  diode on ``net37785``) brought the markers back. Less Metal4 over the
+  macros at the global route made timing worse
+  (runs/backend-18-slew-limit-eco-hold.rst) and is not taken; the
+  placement of the source ingress on one side of the macro is the next
+  attempt at the cause.
 - Setup at the SRAM read paths: the macro clock advance chosen at the tree
   stage did not hold after routing; the ECO holds the tree's cells, so it
   cannot mend it there.
