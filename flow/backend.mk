@@ -66,11 +66,13 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # ------------------------------------------------------------ last repairs on the routed database
 # The stage leaves its result as the flow's 5_route.odb, which the finish
 # stage reads.
-# One round by default: its route's tail passes took about ten minutes
-# each in signoff-07, so a round costs the better part of an hour. The
-# round ends on its own extraction, and make eco ECO_ROUNDS=2 repairs again
-# on that.
-ECO_ROUNDS ?= 1
+# Two rounds by default, each ending on its own extraction, and the second
+# repairing on the first's. On signoff-09's database the second round (a
+# trial, runs/backend-19-second-eco-round.rst) cleared the 12 markers that
+# the first round's antenna passes had left over reorder slice 0, and took
+# sign-off's hold from -0.010 ns to a pass and its setup from -0.068 ns at
+# 10 endpoints to -0.009 ns at 1, in about 50 minutes at 4 threads.
+ECO_ROUNDS ?= 2
 # Rip-up rounds for the nets at the ECO route's last markers. Off by
 # default: on signoff-07's database the route and its antenna rounds left
 # 30 markers, and two rip-up rounds left 41 and then 55

@@ -46,6 +46,13 @@ doc/integration.rst carries its figures.
   the spot, and its antenna rounds brought back 12 markers;
 - the own clock check's skew: clk 1.251 ns at slow, pclk 0.700 ns.
 
+A second ECO round on signoff-09's database, run as a trial and judged by
+a full `signoff run` (runs/backend-19-second-eco-round.rst), left no
+routing marker, no LVS short, no DRC marker and no hold miss, and setup
+-0.009 ns at one SRAM read path of reorder slice 0, whose clock advance
+buffer is an `sg13g2_buf_2` that the ECO holds. The flow now runs two ECO
+rounds by default; no full `make signoff` has run with it yet.
+
 Fixed in this build (runs/backend-18-slew-limit-eco-hold.rst): a slew
 limit of 1.0 ns for the global route's repair (its end went from -1.012
 to -0.281 ns on signoff-08's route), and the ECO's hold repair on
