@@ -49,7 +49,7 @@ routing, DRC and LVS failed only on their pending rows (``nothing fails
 under the pending row ...: remove the row``): no short, no marker, no
 TM1.b. record failed because the clone's ``runs/signoff.csv`` still held
 signoff-07's figures (the clone predates ``46c222c``). Electrical and
-clocks pass with no pending row. Hold passes at every corner and mode.
+clocks pass with no pending row. Hold passes at every corner and mode (worst +0.033 ns).
 Setup misses at one endpoint: -0.0086 ns at slow in func and bist,
 ``u_reorder.u_slice0_ram.u_macro/A_DOUT[19]`` to
 ``u_reorder.u_slice0_ram.rd_data[19]``.
