@@ -277,6 +277,53 @@ if {$::env(ECO_STEP) ne "route"} {
   set added [eco_buffer_drivers [eco_violating_drivers buffer] electrical]
   utl::info FLW 974 "ECO: $added buffers at drivers that cannot be resized further"
   set setup_drivers [eco_setup_drivers]
+
+  # An SRAM is clocked through its own buffer (clock_advance_*), which the
+  # tree stage sized by the advance that it gave on its estimate. When the
+  # macro's read paths come within ECO_ADVANCE_MARGIN (ns) of a setup miss
+  # at slow, that buffer takes the next larger size: an earlier and sharper
+  # clock at the macro, whose read time falls with the clock slew. In
+  # signoff-09 with a second ECO round, sign-off's only miss was such a
+  # path, -0.009 ns at u_reorder.u_slice0_ram.rd_data[19], behind an
+  # sg13g2_buf_2 (0.340 ns, 0.143 ns slew at the pins, read 6.991 ns), where
+  # reorder slice 3's sg13g2_buf_8 gave 0.215 ns, 0.063 ns and 6.930 ns.
+  # The margin covers what the ECO's extraction and sign-off's differ on
+  # that pin: 0.034 ns of arrival and 0.047 ns of slew in signoff-09.
+  # Off with ECO_ADVANCE_MARGIN unset (runs/backend-19-second-eco-round.rst).
+  proc eco_advance_buffers {margin} {
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set ends [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -corner slow -group_path_count 1]
+      if {[llength $ends] == 0} { utl::error FLW 993 "ECO: no timing path from the macro [$inst getName]" }
+      set slack [get_property [lindex $ends 0] slack]
+      if {$slack >= $margin} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match clock_advance_* [$buffer getName]]} continue
+        set index [lsearch $sizes [[$buffer getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        set larger [lindex $sizes [expr {$index + 1}]]
+        set held [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        if {[$buffer swapMaster [[ord::get_db] findMaster $larger]]} {
+          incr swapped
+          utl::info FLW 994 "ECO: [$buffer getName] of [$inst getName] to $larger, its read paths at [format %.3f $slack] ns"
+        }
+        $buffer setDoNotTouch $held
+      }
+    }
+    return $swapped
+  }
+  if {[info exists ::env(ECO_ADVANCE_MARGIN)] && $::env(ECO_ADVANCE_MARGIN) ne ""} {
+    utl::info FLW 995 "ECO: [eco_advance_buffers $::env(ECO_ADVANCE_MARGIN)] SRAM clock advance buffers resized"
+  }
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
