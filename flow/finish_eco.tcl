@@ -77,8 +77,14 @@ if {$::env(ECO_STEP) ne "route"} {
   report_worst_slack -min -digits 3
 
   # A clean routed database is passed on unchanged, since every edit costs
-  # another detailed route.
-  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+  # another detailed route. With ECO_ADVANCE_MARGIN set, a setup slack
+  # under that margin is not clean, so that the SRAM clock advance buffers
+  # below can be resized.
+  set clean_setup 0.0
+  if {[info exists ::env(ECO_ADVANCE_MARGIN)] && $::env(ECO_ADVANCE_MARGIN) ne ""} {
+    set clean_setup $::env(ECO_ADVANCE_MARGIN)
+  }
+  if {[worst_slack -max] >= $clean_setup && [worst_slack -min] >= 0.0} {
     utl::info FLW 962 "ECO: no setup or hold miss on extracted parasitics, no edit"
     orfs_write_db $results/5_route.odb
     orfs_write_sdc $results/5_route.sdc
