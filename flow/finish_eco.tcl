@@ -287,8 +287,8 @@ if {$::env(ECO_STEP) ne "route"} {
   # An SRAM is clocked through its own buffer (clock_advance_*), which the
   # tree stage sized by the advance that it gave on its estimate. When the
   # macro's read paths come within ECO_ADVANCE_MARGIN (ns) of a setup miss
-  # at slow, that buffer takes the next larger size: an earlier and sharper
-  # clock at the macro, whose read time falls with the clock slew. In
+  # at slow, that buffer takes sg13g2_buf_8, the largest: an earlier and
+  # sharper clock at the macro, whose read time falls with the clock slew. In
   # signoff-09 with a second ECO round, sign-off's only miss was such a
   # path, -0.009 ns at u_reorder.u_slice0_ram.rd_data[19], behind an
   # sg13g2_buf_2 (0.340 ns, 0.143 ns slew at the pins, read 6.991 ns), where
@@ -313,9 +313,10 @@ if {$::env(ECO_STEP) ne "route"} {
         if {$driver eq "NULL"} continue
         set buffer [$driver getInst]
         if {![string match clock_advance_* [$buffer getName]]} continue
-        set index [lsearch $sizes [[$buffer getMaster] getName]]
-        if {$index < 0 || $index == [llength $sizes] - 1} continue
-        set larger [lindex $sizes [expr {$index + 1}]]
+        # a macro's clock pins share one buffer, which is resized once
+        if {[lsearch $sizes [[$buffer getMaster] getName]] < 0} continue
+        set larger [lindex $sizes end]
+        if {[[$buffer getMaster] getName] eq $larger} continue
         set held [$buffer isDoNotTouch]
         $buffer setDoNotTouch 0
         if {[$buffer swapMaster [[ord::get_db] findMaster $larger]]} {
