@@ -72,3 +72,50 @@ at 4 threads. The trial ran the second round on a database whose first
 round had run at 11 threads; a make call runs both rounds in a row at one
 thread count, so its result can differ from this trial's. It has not yet
 been through a full ``make signoff``.
+
+Third round with the SRAM clock advance buffers resized
+-------------------------------------------------------
+
+Run: a clean clone of main at ``16ffedb`` with a copy of the second
+round's build folder; ``ECO_ROUND=3`` extraction and repair with
+``ECO_ADVANCE_MARGIN=0.1`` at 12 threads, then the finish stage, GDS and
+``signoff run signoff/dce.toml -j 12 --out build/signoff/eco3`` (07:49 to
+08:29 UTC). A first start at ``e1b36f0`` stopped at the ECO's clean-database
+exit (its own extraction read +0.003 ns), before the new step; ``16ffedb``
+counts a slack under the margin as not clean.
+
+The step in ``16ffedb`` resized a buffer one size per clock pin of its
+macro, so each of the five buffers it took reached ``sg13g2_buf_8`` (12
+swaps in its log): ``u_bitmap.g_macro[0]`` (read paths at +0.043 ns on the
+ECO's extraction), reorder slices 0 (+0.037) and 2 (+0.099), and stripe
+bank 1 slices 0 (+0.061) and 3 (+0.096). The committed step (``cd29760``)
+takes such a buffer to ``sg13g2_buf_8`` at once, which is the same edit.
+
+===============================================  =============================
+Point                                            result
+===============================================  =============================
+extraction before                                +0.003 ns setup, +0.037 ns hold
+advance buffers to sg13g2_buf_8                  5
+hold repair                                      75 endpoints, 47 buffers
+cells legalized / nets routed again              71 / 142 and 1,164 rule nets
+route                                            0 markers after its passes,
+                                                 2 antenna nets; after one
+                                                 antenna round 0 and 0
+extraction after                                 -0.000 ns setup, +0.042 ns hold
+===============================================  =============================
+
+Sign-off on the result::
+
+   SIGNOFF FAIL dce (not signed off): 25 passed; failed: routing, drc,
+   lvs; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+routing, DRC and LVS failed only on their pending rows again (no marker,
+short or DRC error); record passed. Setup misses at 2 endpoints by 0.0087
+ns in all, worst -0.0052 ns at slow in func and bist,
+``u_reorder.u_slice3_ram.u_macro/A_DOUT[18]`` to
+``u_reorder.u_slice3_ram.rd_data[18]``, a macro whose advance buffer was an
+``sg13g2_buf_8`` from the tree stage; reorder slice 0's read paths no longer
+miss. Hold passes (worst +0.035 ns). This is the best database of the
+project so far; it is a trial on a copy of signoff-09's build, not a
+``make signoff`` from a clean checkout. ``ECO_ADVANCE_MARGIN`` stays off
+by default until a full build has run with it.

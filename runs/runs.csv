@@ -60,3 +60,5 @@ signoff-09-eco,5a098f4,ECO round 1 (own extraction after; 419 hold buffers),-0.0
 signoff-09,5a098f4,sign-off run (SIGNOFF FAIL 22 passed; clocks and electrical failed only on their pending rows),-0.068,-0.170,-0.010,,1,1156370,59542
 backend-19-eco2,422e87f,second ECO round on signoff-09's routed database (ECO's own extraction after),0.003,0.000,0.037,,0,,
 backend-19-eco2-signoff,422e87f,signoff run on the second round's result (routing drc lvs clean; failed only on pending rows and the clone's old record),-0.009,-0.009,0.033,,0,1158652,59682
+backend-19-eco3-advance,16ffedb,third ECO round with SRAM clock advance buffers to buf_8 (ECO's own extraction after),-0.000,-0.000,0.042,,0,,
+backend-19-eco3-advance-signoff,16ffedb,signoff run on the third round's result (routing drc lvs clean; failed only on pending rows),-0.005,-0.009,0.035,,0,1159821,59750

@@ -50,8 +50,13 @@ A second ECO round on signoff-09's database, run as a trial and judged by
 a full `signoff run` (runs/backend-19-second-eco-round.rst), left no
 routing marker, no LVS short, no DRC marker and no hold miss, and setup
 -0.009 ns at one SRAM read path of reorder slice 0, whose clock advance
-buffer is an `sg13g2_buf_2` that the ECO holds. The flow now runs two ECO
-rounds by default; no full `make signoff` has run with it yet.
+buffer is an `sg13g2_buf_2` that the ECO holds. A third round on that
+result, with the SRAM clock advance buffers whose read paths came within
+0.1 ns taken to `sg13g2_buf_8` (`ECO_ADVANCE_MARGIN`, off by default),
+left setup -0.005 ns at 2 endpoints of reorder slice 3 and again no
+routing, LVS, DRC or hold miss: the best database so far, from trials on a
+copy of signoff-09's build. The flow now runs two ECO rounds by default;
+no full `make signoff` has run with it yet.
 
 Fixed in this build (runs/backend-18-slew-limit-eco-hold.rst): a slew
 limit of 1.0 ns for the global route's repair (its end went from -1.012
