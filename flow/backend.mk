@@ -73,6 +73,19 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # sign-off's hold from -0.010 ns to a pass and its setup from -0.068 ns at
 # 10 endpoints to -0.009 ns at 1, in about 50 minutes at 4 threads.
 ECO_ROUNDS ?= 2
+# SRAM clock advance buffers of macros whose read paths come within this
+# margin (ns) of a setup miss go to sg13g2_buf_8 (flow/finish_eco.tcl). In
+# a third ECO round on signoff-09's database it took reorder slice 0's read
+# paths from sign-off's only miss to a pass (-0.009 ns to none; the worst
+# went to -0.005 ns at reorder slice 3, runs/backend-19-second-eco-round.rst).
+# Empty turns it off.
+export ECO_ADVANCE_MARGIN ?= 0.1
+# The ECO's setup sizing works to this margin (ns): the difference between
+# the ECO's extraction and sign-off's at the SRAM clock pins in signoff-09
+# (0.034 ns of arrival, 0.047 ns of slew), which left sign-off's last two
+# misses (-0.005 and -0.003 ns) behind cells that a sizing at margin 0 did
+# not touch. Empty or 0 turns it off.
+export ECO_SETUP_MARGIN ?= 0.05
 # Rip-up rounds for the nets at the ECO route's last markers. Off by
 # default: on signoff-07's database the route and its antenna rounds left
 # 30 markers, and two rip-up rounds left 41 and then 55

@@ -77,12 +77,14 @@ if {$::env(ECO_STEP) ne "route"} {
   report_worst_slack -min -digits 3
 
   # A clean routed database is passed on unchanged, since every edit costs
-  # another detailed route. With ECO_ADVANCE_MARGIN set, a setup slack
-  # under that margin is not clean, so that the SRAM clock advance buffers
-  # below can be resized.
+  # another detailed route. With ECO_ADVANCE_MARGIN or ECO_SETUP_MARGIN
+  # set, a setup slack under the larger margin is not clean, so that the
+  # SRAM clock advance buffers and the sizing below can work to it.
   set clean_setup 0.0
-  if {[info exists ::env(ECO_ADVANCE_MARGIN)] && $::env(ECO_ADVANCE_MARGIN) ne ""} {
-    set clean_setup $::env(ECO_ADVANCE_MARGIN)
+  foreach margin {ECO_ADVANCE_MARGIN ECO_SETUP_MARGIN} {
+    if {[info exists ::env($margin)] && $::env($margin) ne "" && $::env($margin) > $clean_setup} {
+      set clean_setup $::env($margin)
+    }
   }
   if {[worst_slack -max] >= $clean_setup && [worst_slack -min] >= 0.0} {
     utl::info FLW 962 "ECO: no setup or hold miss on extracted parasitics, no edit"
@@ -295,7 +297,8 @@ if {$::env(ECO_STEP) ne "route"} {
   # reorder slice 3's sg13g2_buf_8 gave 0.215 ns, 0.063 ns and 6.930 ns.
   # The margin covers what the ECO's extraction and sign-off's differ on
   # that pin: 0.034 ns of arrival and 0.047 ns of slew in signoff-09.
-  # Off with ECO_ADVANCE_MARGIN unset (runs/backend-19-second-eco-round.rst).
+  # Off with ECO_ADVANCE_MARGIN unset; flow/backend.mk sets it to 0.1
+  # (runs/backend-19-second-eco-round.rst).
   proc eco_advance_buffers {margin} {
     set block [ord::get_db_block]
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -331,7 +334,19 @@ if {$::env(ECO_STEP) ne "route"} {
   if {[info exists ::env(ECO_ADVANCE_MARGIN)] && $::env(ECO_ADVANCE_MARGIN) ne ""} {
     utl::info FLW 995 "ECO: [eco_advance_buffers $::env(ECO_ADVANCE_MARGIN)] SRAM clock advance buffers resized"
   }
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
+  # The sizing works to ECO_SETUP_MARGIN (ns, default 0 when unset). In the
+  # third ECO round on signoff-09's database the ECO's extraction read
+  # -0.000 ns after its route and sign-off -0.005 ns, at
+  # u_reorder.u_slice3_ram.rd_data[18], behind an sg13g2_mux2_1 driving
+  # 26.9 fF that a sizing at margin 0 had no reason to touch; the two
+  # extractions differ at the SRAM clock pins by 0.034 ns of arrival and
+  # 0.047 ns of slew (runs/backend-19-second-eco-round.rst), so the margin
+  # is that difference, rounded up.
+  set setup_margin 0.0
+  if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # A hold buffer goes on the flop's output net, which a held flop refuses
