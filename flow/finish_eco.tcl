@@ -331,6 +331,104 @@ if {$::env(ECO_STEP) ne "route"} {
     }
     return $swapped
   }
+  # Re-tap of an SRAM's clock advance buffer on routed timing. The tree
+  # stage entered each advance buffer at the ungated tree net whose
+  # estimated arrival came nearest 0.3 ns before the capture flops, but the
+  # capture flops hang behind a clock gate on the other tree, and the two
+  # trees did not keep their estimated relation after routing: in the third
+  # ECO round on signoff-09's database (with the setup margin,
+  # runs/backend-21-advance-retap.rst), reorder slice 3's clock pins came
+  # at 2.363 ns and its capture flops at 2.184 ns, 0.18 ns after them where
+  # the tree stage had put them 0.22 ns ahead, and sign-off's only setup miss
+  # was that macro's read path. With ECO_ADVANCE_RETAP=1, the advance buffer
+  # of a macro whose read paths come within ECO_ADVANCE_MARGIN is entered
+  # at the clock input net of the gate that clocks most of its capture
+  # flops, so that macro and flops share the tree down to that gate and the
+  # macro is ahead by the gate and the buffers below it. The write paths
+  # into the macros had 1.4 ns of setup slack or more in that sign-off, and
+  # an earlier macro clock eases their hold.
+  proc eco_clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { return "NULL" }
+      set inst [$driver getInst]
+      if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { return $inst }
+      set next "NULL"
+      foreach it [$inst getITerms] {
+        if {[$it isInputSignal] && [$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK"} {
+          set next [$it getNet]
+          break
+        }
+      }
+      set net $next
+    }
+    return "NULL"
+  }
+  proc eco_advance_retap {margin} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -corner slow \
+        -group_path_count 256 -endpoint_path_count 1]
+      if {[llength $paths] == 0} { utl::error FLW 996 "ECO: no timing path from the macro [$inst getName]" }
+      if {[get_property [lindex $paths 0] slack] >= $margin} continue
+      # the gate above most of the read paths' capture flops
+      set count [dict create]
+      foreach path $paths {
+        if {[catch {sta::sta_to_db_pin [get_property $path endpoint]} end] || $end eq "NULL"} continue
+        set flop [$end getInst]
+        set clock_pin [$flop findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set gate [eco_clock_gate_of $clock_pin]
+        if {$gate eq "NULL"} continue
+        dict incr count [$gate getName]
+      }
+      if {[dict size $count] == 0} {
+        utl::warn FLW 997 "ECO: [$inst getName]: no clock gate above its capture flops, advance buffer left"
+        continue
+      }
+      set gate_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+      set gate [$block findInst $gate_name]
+      set tap [[$gate findITerm CLK] getNet]
+      # the macro's advance buffer
+      set buffer "NULL"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match clock_advance_* [[$driver getInst] getName]]} {
+          set buffer [$driver getInst]
+          break
+        }
+      }
+      if {$buffer eq "NULL"} { utl::error FLW 998 "ECO: [$inst getName] has no clock advance buffer" }
+      set input [$buffer findITerm A]
+      set old [$input getNet]
+      if {$old eq $tap} continue
+      if {[llength [$tap getITerms]] > 8} {
+        utl::warn FLW 999 "ECO: [$inst getName]: [$tap getName] has no room under the fanout limit, advance buffer left"
+        continue
+      }
+      set held [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      $input disconnect
+      $input connect $tap
+      $buffer setDoNotTouch $held
+      incr moved
+      utl::info FLW 904 [format "ECO: %s of %s from %s to %s, the input of %s (read paths at %.3f ns)" \
+        [$buffer getName] [$inst getName] [$old getName] [$tap getName] $gate_name \
+        [get_property [lindex $paths 0] slack]]
+    }
+    return $moved
+  }
+  if {[info exists ::env(ECO_ADVANCE_RETAP)] && $::env(ECO_ADVANCE_RETAP) eq "1"} {
+    if {![info exists ::env(ECO_ADVANCE_MARGIN)] || $::env(ECO_ADVANCE_MARGIN) eq ""} {
+      utl::error FLW 905 "ECO: ECO_ADVANCE_RETAP needs ECO_ADVANCE_MARGIN"
+    }
+    utl::info FLW 906 "ECO: [eco_advance_retap $::env(ECO_ADVANCE_MARGIN)] SRAM clock advance buffers entered again"
+  }
   if {[info exists ::env(ECO_ADVANCE_MARGIN)] && $::env(ECO_ADVANCE_MARGIN) ne ""} {
     utl::info FLW 995 "ECO: [eco_advance_buffers $::env(ECO_ADVANCE_MARGIN)] SRAM clock advance buffers resized"
   }
