@@ -86,6 +86,14 @@ export ECO_ADVANCE_MARGIN ?= 0.1
 # misses (-0.005 and -0.003 ns) behind cells that a sizing at margin 0 did
 # not touch. Empty or 0 turns it off.
 export ECO_SETUP_MARGIN ?= 0.05
+# An SRAM clock advance buffer whose macro's read paths come within
+# ECO_ADVANCE_MARGIN is entered again at the clock input of the gate above
+# its capture flops (flow/finish_eco.tcl). Two ECO rounds with it on the
+# best earlier database (signoff-09 after three rounds, trial) took the
+# ECO's setup from -0.014 to +0.051 ns, and the sign-off run on the result
+# found no setup, hold, routing, DRC or LVS miss
+# (runs/backend-21-advance-retap.rst). Empty or 0 turns it off.
+export ECO_ADVANCE_RETAP ?= 1
 # Rip-up rounds for the nets at the ECO route's last markers. Off by
 # default: on signoff-07's database the route and its antenna rounds left
 # 30 markers, and two rip-up rounds left 41 and then 55
