@@ -62,3 +62,13 @@ backend-19-eco2,422e87f,second ECO round on signoff-09's routed database (ECO's 
 backend-19-eco2-signoff,422e87f,signoff run on the second round's result (routing drc lvs clean; failed only on pending rows and the clone's old record),-0.009,-0.009,0.033,,0,1158652,59682
 backend-19-eco3-advance,16ffedb,third ECO round with SRAM clock advance buffers to buf_8 (ECO's own extraction after),-0.000,-0.000,0.042,,0,,
 backend-19-eco3-advance-signoff,16ffedb,signoff run on the third round's result (routing drc lvs clean; failed only on pending rows),-0.005,-0.009,0.035,,0,1159821,59750
+backend-20-clock-groups,fe28114,clk arrival by clock gate on signoff-09's sign-off database (reading only; registers 1.879 to 2.897 ns),,,,,,,
+backend-21-eco4-setup-margin,b61c294,third ECO round on backend-19's second-round database with ECO_SETUP_MARGIN 0.05 (ECO's own extraction after),-0.014,-0.014,0.030,,0,,
+backend-21-eco4-setup-margin-signoff,b61c294,signoff run on that result (routing drc lvs clean; failed only on pending rows),-0.007,-0.007,0.027,,0,,
+backend-21-eco6-retap,2ddbf30,two ECO rounds with the SRAM advance re-tap on eco4's result (ECO's own extraction after),0.055,0.000,0.038,,0,,
+backend-21-eco6-retap-signoff,2ddbf30,signoff run on that result (slack routing drc lvs failed only on their pending rows),0.055,0.000,0.034,,0,,
+signoff-10-grt,b61c294,global route and repair (fitted parasitics),-0.382,-3.785,-0.323,0,,,
+signoff-10-route,b61c294,detailed route,,,,,142,,
+signoff-10-eco1,b61c294,ECO round 1 (own extraction after; 70 hold buffers),-0.138,-1.506,-0.083,,1,,
+signoff-10-eco2,b61c294,ECO round 2 (own extraction after),-0.095,-1.089,-0.035,,0,,
+signoff-10,b61c294,sign-off run (SIGNOFF FAIL 24 passed; lvs failed only on its pending row),-0.117,-1.778,-0.024,,3,1159672,59775
