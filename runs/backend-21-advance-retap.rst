@@ -84,8 +84,12 @@ pending row"): no setup or hold miss in any mode or corner (worst setup
 +0.055 ns at slow, ``u_regs.u_config_gate.u_cell/GATE``, no longer an SRAM
 path; worst hold +0.034 ns at fast), no routing marker, no DRC error, no
 LVS error. Every other check passed, electrical, antenna, IR and clocks
-included. ``make check-clock`` and the other own checks were not run on
-this database.
+included. ``make check-clock CHECKS_SIGNOFF=build/signoff/eco6`` on the
+result: CLOCK TREE FAIL on skew as before, and wider, since the re-tapped
+macros now lead: clk 1.380 ns at slow (registers 1.873 to 2.916 ns, SRAM
+clock pins 1.536 to 2.393 ns; signoff-09 1.251 ns), 0.966 ns at typical;
+pclk 0.705 ns at slow. The other own checks were not run on this
+database.
 
 Consequence
 -----------
