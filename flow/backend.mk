@@ -92,8 +92,11 @@ export ECO_SETUP_MARGIN ?= 0.05
 # best earlier database (signoff-09 after three rounds, trial) took the
 # ECO's setup from -0.014 to +0.051 ns, and the sign-off run on the result
 # found no setup, hold, routing, DRC or LVS miss
-# (runs/backend-21-advance-retap.rst). Empty or 0 turns it off.
-export ECO_ADVANCE_RETAP ?= 1
+# (runs/backend-21-advance-retap.rst). Off by default: in its first full
+# build (signoff-11, runs/signoff-11.rst) the first ECO round re-tapped five
+# buffers, its incremental global route ended congested and the detailed
+# route stopped (DRT-0352), a cause not yet found. 1 turns it on.
+export ECO_ADVANCE_RETAP ?= 0
 # Rip-up rounds for the nets at the ECO route's last markers. Off by
 # default: on signoff-07's database the route and its antenna rounds left
 # 30 markers, and two rip-up rounds left 41 and then 55

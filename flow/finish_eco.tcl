@@ -346,7 +346,8 @@ if {$::env(ECO_STEP) ne "route"} {
   # flops, so that macro and flops share the tree down to that gate and the
   # macro is ahead by the gate and the buffers below it. The write paths
   # into the macros had 1.4 ns of setup slack or more in that sign-off, and
-  # an earlier macro clock eases their hold. flow/backend.mk turns it on.
+  # an earlier macro clock eases their hold. Off unless ECO_ADVANCE_RETAP=1
+  # (flow/backend.mk says why).
   proc eco_clock_gate_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {

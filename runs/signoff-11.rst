@@ -1,0 +1,49 @@
+signoff-11: make signoff with the SRAM advance re-tap, stopped in the ECO
+========================================================================
+
+``make signoff NUM_CORES=11 JOBS=11`` in a clean clone of main at
+``721f1ed`` (clone ``rel11``), 12:49 UTC. The clone took a copy of
+signoff-10's ``build/flow`` folder: from synthesis to the detailed route
+the inputs of ``721f1ed`` have the content of ``b61c294``, so those stages
+were not run again (the copied files were given a newer date than the
+clone's sources, and ``flow/finish_eco.tcl`` a newer one still, so that
+make started at the ECO stage). Against signoff-10 it differs only in
+``ECO_ADVANCE_RETAP ?= 1`` (runs/backend-21-advance-retap.rst).
+
+ECO round 1
+-----------
+
+===============================================  =============================
+Point                                            result
+===============================================  =============================
+extraction before                                -0.027 ns setup (TNS -0.041),
+                                                 -0.304 ns hold (as signoff-10)
+slew pass                                        9 drivers resized
+advance re-tap                                   5 buffers, each to its capture
+                                                 gate's input net: bitmap macro
+                                                 0 (to ``delaynet_62_clk``,
+                                                 whose driver stands about 560
+                                                 um across and 370 um down from
+                                                 the buffer), reorder slices 0,
+                                                 2 and 3 and stripe bank 1
+                                                 slice 0 (within 200 um)
+advance buffers to sg13g2_buf_8                  1 (stripe bank 1 slice 3)
+setup sizing to 0.05 ns                          3 endpoints, 5 cells, +0.051 ns
+hold repair                                      1,065 endpoints, 104 buffers
+                                                 (39 moved to their ports)
+nets routed again                                2,021 changed nets and 1,158
+                                                 rule nets
+incremental global route                         ended with congestion
+                                                 (GRT-0115)
+detailed route                                   stopped: DRT-0352 "Input route
+                                                 guides are congested"
+                                                 (13:11 UTC)
+===============================================  =============================
+
+The make call stopped with the ECO stage's error (FLW-0967); no GDS, no
+sign-off run, no own check. signoff-10's ECO (the same database, no
+re-tap, 70 hold buffers) and both re-tap rounds of the backend-21 trial (3
+re-taps) ended their incremental global route without congestion. Which
+nets or region overflowed was not read: the ECO writes no congestion
+report. The re-tap is off by default again (``ECO_ADVANCE_RETAP ?= 0``),
+and the flow at the current commit builds as signoff-10 did.
