@@ -408,6 +408,19 @@ if {$::env(ECO_STEP) ne "route"} {
       set input [$buffer findITerm A]
       set old [$input getNet]
       if {$old eq $tap} continue
+      # ECO_ADVANCE_RETAP_REACH (um): a tap whose driver stands farther from
+      # the buffer is left, since each re-tap adds a rule net of that length
+      # to the incremental global route
+      if {[info exists ::env(ECO_ADVANCE_RETAP_REACH)] && $::env(ECO_ADVANCE_RETAP_REACH) ne ""} {
+        set tap_box [[[$tap getFirstOutput] getInst] getBBox]
+        set buffer_box [$buffer getBBox]
+        set reach [expr {(abs([$tap_box xMin] - [$buffer_box xMin]) + abs([$tap_box yMin] - [$buffer_box yMin])) / 1000.0}]
+        if {$reach > $::env(ECO_ADVANCE_RETAP_REACH)} {
+          utl::info FLW 907 [format "ECO: %s of %s left, its tap %s %.0f um away" \
+            [$buffer getName] [$inst getName] [$tap getName] $reach]
+          continue
+        }
+      }
       if {[llength [$tap getITerms]] > 8} {
         utl::warn FLW 999 "ECO: [$inst getName]: [$tap getName] has no room under the fanout limit, advance buffer left"
         continue
