@@ -105,3 +105,24 @@ gate's), so each route moves them against each other by up to a few
 tenths of a ns. The re-tap trial of runs/backend-21-advance-retap.rst
 enters the advance buffer at the capture gate's input, so that both share
 the tree down to that gate.
+
+Release run
+-----------
+
+``signoff run signoff/dce.toml --release -j 8 --out
+build/signoff/release`` from the main checkout at ``f30b47a`` on this
+build (build folder linked to signoff-10's), 13:23 to 13:42 UTC, so that
+the lock is compared and the pending rows of signoff-10 are read::
+
+   SIGNOFF FAIL dce (not signed off): 27 passed; failed: routing, drc,
+   slack; not applicable: frozen, rebuilt, levels, faults
+
+lock, record and LVS passed; slack, routing and DRC failed with the
+figures above. After it, in the signoff-10 clone on the same build:
+``make handoff-reports HANDOFF_RUN=signoff-10`` (IR PASS, 1.546% of 2% on
+VDD and 1.533% on VSS at 1.25 times the peak; EM PASS), ``make
+views-readback`` (abstract, Liberty, netlist and the three SPEF corners
+read back: PASS), ``make check-bist-netlist`` (both planted faults
+flagged, each with its own status bit: PASS), ``make integration-tables
+HANDOFF_RUN=signoff-10`` (9 tables), ``make layout-final`` and ``make
+layout-image``.

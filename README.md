@@ -29,8 +29,9 @@ build folder in one make call, then `signoff run signoff/dce.toml
 24 checks passing; LVS failed only on its pending row (no LVS error), and
 routing, DRC and slack are open, each miss with its row in
 `signoff/pending`. `signoff run signoff/dce.toml --release` on the same
-build, from this checkout so that the lock is compared, is recorded in
-runs/signoff-10.rst. `make views`, `make views-readback`, `make
+build, from this checkout so that the lock is compared, ended with
+SIGNOFF FAIL, 27 passed (routing, DRC and slack failed; lock, record and
+LVS passed). `make views`, `make views-readback`, `make
 check-bist-netlist` and `make integration-tables` ran on it;
 doc/integration.rst carries its figures.
 
