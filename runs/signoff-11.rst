@@ -47,3 +47,22 @@ re-taps) ended their incremental global route without congestion. Which
 nets or region overflowed was not read: the ECO writes no congestion
 report. The re-tap is off by default again (``ECO_ADVANCE_RETAP ?= 0``),
 and the flow at the current commit builds as signoff-10 did.
+
+Trials after the stop
+---------------------
+
+In the signoff-11 clone at ``f30b47a``, the ECO's first-round repair
+again at 11 threads from the same database and extraction, judged only by
+whether the incremental global route ends without congestion:
+
+- ``ECO_ADVANCE_RETAP_REACH=300``: 4 re-taps (bitmap macro 0's 930 um tap
+  left); the global route ended congested (GRT-0115).
+- ``ECO_ADVANCE_RETAP_REACH=150``: 3 re-taps (reorder slices 0, 2 and 3);
+  congested (GRT-0115).
+
+Both were stopped at that point. The long tap is not the cause: three
+short re-taps in a first round still congest the route, while the same
+re-taps on a database whose hold had already been repaired (backend-21)
+did not. The first round's hold repair after a re-tap (104 buffers in
+signoff-11 against 70 in signoff-10) is the next suspect; the congested
+region was not read.
