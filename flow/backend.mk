@@ -72,7 +72,9 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # the first round's antenna passes had left over reorder slice 0, and took
 # sign-off's hold from -0.010 ns to a pass and its setup from -0.068 ns at
 # 10 endpoints to -0.009 ns at 1, in about 50 minutes at 4 threads.
-ECO_ROUNDS ?= 2
+# A third round re-taps the SRAM clock advance buffers (ECO_ADVANCE_RETAP_ROUND
+# below, runs/signoff-11.rst).
+ECO_ROUNDS ?= 3
 # SRAM clock advance buffers of macros whose read paths come within this
 # margin (ns) of a setup miss go to sg13g2_buf_8 (flow/finish_eco.tcl). In
 # a third ECO round on signoff-09's database it took reorder slice 0's read
@@ -92,11 +94,14 @@ export ECO_SETUP_MARGIN ?= 0.05
 # best earlier database (signoff-09 after three rounds, trial) took the
 # ECO's setup from -0.014 to +0.051 ns, and the sign-off run on the result
 # found no setup, hold, routing, DRC or LVS miss
-# (runs/backend-21-advance-retap.rst). Off by default: in its first full
-# build (signoff-11, runs/signoff-11.rst) the first ECO round re-tapped five
-# buffers, its incremental global route ended congested and the detailed
-# route stopped (DRT-0352), a cause not yet found. 1 turns it on.
-export ECO_ADVANCE_RETAP ?= 0
+# (runs/backend-21-advance-retap.rst). In a first ECO round it congested
+# the incremental global route and stopped the detailed route (DRT-0352,
+# signoff-11), but as a third round on signoff-10's result it routed clean
+# and the sign-off run found no setup, hold, routing, DRC or LVS miss
+# (runs/signoff-11.rst). So it runs from ECO_ADVANCE_RETAP_ROUND on, and
+# the ECO runs three rounds. 0 turns it off.
+export ECO_ADVANCE_RETAP ?= 1
+export ECO_ADVANCE_RETAP_ROUND ?= 3
 # Rip-up rounds for the nets at the ECO route's last markers. Off by
 # default: on signoff-07's database the route and its antenna rounds left
 # 30 markers, and two rip-up rounds left 41 and then 55

@@ -437,7 +437,15 @@ if {$::env(ECO_STEP) ne "route"} {
     }
     return $moved
   }
-  if {[info exists ::env(ECO_ADVANCE_RETAP)] && $::env(ECO_ADVANCE_RETAP) eq "1"} {
+  # ECO_ADVANCE_RETAP_ROUND: the first ECO round that re-taps. In a first
+  # round the re-tap congested the incremental global route (signoff-11);
+  # as a third round on signoff-10's result it routed clean
+  # (runs/signoff-11.rst).
+  set retap_round 1
+  if {[info exists ::env(ECO_ADVANCE_RETAP_ROUND)] && $::env(ECO_ADVANCE_RETAP_ROUND) ne ""} {
+    set retap_round $::env(ECO_ADVANCE_RETAP_ROUND)
+  }
+  if {[info exists ::env(ECO_ADVANCE_RETAP)] && $::env(ECO_ADVANCE_RETAP) eq "1" && $::env(ECO_ROUND) >= $retap_round} {
     if {![info exists ::env(ECO_ADVANCE_MARGIN)] || $::env(ECO_ADVANCE_MARGIN) eq ""} {
       utl::error FLW 905 "ECO: ECO_ADVANCE_RETAP needs ECO_ADVANCE_MARGIN"
     }

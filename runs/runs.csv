@@ -73,3 +73,4 @@ signoff-10-eco1,b61c294,ECO round 1 (own extraction after; 70 hold buffers),-0.1
 signoff-10-eco2,b61c294,ECO round 2 (own extraction after),-0.095,-1.089,-0.035,,0,,
 signoff-10,b61c294,sign-off run (SIGNOFF FAIL 24 passed; lvs failed only on its pending row),-0.117,-1.778,-0.024,,3,1159672,59775
 signoff-11,721f1ed,make signoff with the SRAM advance re-tap on signoff-10's stage databases: ECO round 1's incremental global route congested and its detailed route stopped (DRT-0352); no sign-off,,,,,,,
+signoff-11-eco3-retap,f30b47a,third ECO round with the SRAM advance re-tap on signoff-10's result; signoff run (routing drc slack failed only on their pending rows; lvs record pass),0.038,0.000,0.034,,0,,

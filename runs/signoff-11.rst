@@ -66,3 +66,48 @@ re-taps on a database whose hold had already been repaired (backend-21)
 did not. The first round's hold repair after a re-tap (104 buffers in
 signoff-11 against 70 in signoff-10) is the next suspect; the congested
 region was not read.
+
+Re-tap as a third round on signoff-10's result
+----------------------------------------------
+
+In the same clone (``f30b47a``), with signoff-10's final ECO database
+(``5_4_pre_eco.odb`` of its build, after two rounds) copied in: extraction
+and repair as ECO round 3 with ``ECO_ADVANCE_RETAP=1`` at 11 threads
+(13:36 to 14:04 UTC), then ``do-finish do-gds`` and ``signoff run
+signoff/dce.toml -j 11 --out build/signoff/eco3retap`` (to 14:22).
+
+===============================================  =============================
+Point                                            result
+===============================================  =============================
+extraction before                                -0.095 ns setup (TNS -1.089),
+                                                 -0.035 ns hold (as signoff-10)
+re-tap                                           3: bitmap macro 0 (read paths
+                                                 +0.054 ns), reorder slices 0
+                                                 (-0.095) and 3 (+0.002)
+hold repair                                      20 buffers
+cells changed / nets routed again                68 / 143 and the rule nets
+incremental global route                         no congestion
+route                                            0 markers, 5 antenna nets
+                                                 mended by its antenna rounds
+extraction after                                 +0.077 ns setup, +0.047 ns hold
+===============================================  =============================
+
+Sign-off::
+
+   SIGNOFF FAIL dce (not signed off): 26 passed; failed: routing, drc,
+   slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+routing, DRC and slack failed only on their pending rows ("nothing fails
+under the pending row"): no setup or hold miss (worst setup +0.038 ns at
+slow, ``u_peer_ingress.crc[13]``; worst hold +0.034 ns at fast), no
+routing marker, no DRC error; LVS and record passed. The own checks were
+not run on it. It is a trial on a copy of signoff-10's build, not a make
+signoff; the flow now runs it as a third ECO round (next section).
+
+Consequence for the flow
+------------------------
+
+``ECO_ROUNDS ?= 3``, ``ECO_ADVANCE_RETAP ?= 1`` and
+``ECO_ADVANCE_RETAP_ROUND ?= 3`` in flow/backend.mk: the first two rounds
+run as in signoff-10 and the third re-taps, which is the path of this
+trial. Not yet through a full make signoff.

@@ -51,9 +51,12 @@ signoff-09's build after further ECO rounds, a sign-off run with no setup,
 hold, routing, DRC or LVS miss (setup +0.055 ns, hold +0.034 ns); every
 failed check there failed only on its pending row. Its first full build
 (runs/signoff-11.rst) stopped in the ECO's detailed route on a congested
-incremental global route, so the step is off by default and its cause is
-open. A setup margin for the ECO's sizing (on by default) gained nothing
-measurable.
+incremental global route when it ran in the first ECO round. Run as a third
+round on signoff-10's result (a trial, same record), it routed clean, and
+the sign-off run on it found no setup, hold, routing, DRC or LVS miss
+(setup +0.038 ns, hold +0.034 ns); the flow now runs three ECO rounds with
+the re-tap in the third, not yet through a full `make signoff`. A setup
+margin for the ECO's sizing (on by default) gained nothing measurable.
 
 What was not run: the sign-off command's extra DRC decks (the command
 leaves them out of a design of this size); any silicon measurement.
