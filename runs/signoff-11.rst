@@ -45,8 +45,8 @@ sign-off run, no own check. signoff-10's ECO (the same database, no
 re-tap, 70 hold buffers) and both re-tap rounds of the backend-21 trial (3
 re-taps) ended their incremental global route without congestion. Which
 nets or region overflowed was not read: the ECO writes no congestion
-report. The re-tap is off by default again (``ECO_ADVANCE_RETAP ?= 0``),
-and the flow at the current commit builds as signoff-10 did.
+report. The re-tap was then turned off by default (``cf0f9c1``); the last
+sections of this record bring it back as a third ECO round.
 
 Trials after the stop
 ---------------------
