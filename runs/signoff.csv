@@ -5,17 +5,17 @@ dce,bench_direct_latency_cycles,7
 dce,bench_peak_end_ns,77148
 dce,bench_peak_start_ns,38175
 dce,bench_rebuilt_alone_latency_cycles,11
-dce,cell_area_um2,1.15967e+06
+dce,cell_area_um2,1.16054e+06
 dce,core_area_um2,5.55318e+06
 dce,die_area_um2,5.65789e+06
-dce,excepted_endpoints,5086
+dce,excepted_endpoints,5084
 dce,exceptions,23
-dce,hold_slack_ns,-0.024408
+dce,hold_slack_ns,0.037429
 dce,max_delays_ns,8
 dce,multicycles,3
 dce,period_ns,8
-dce,power_mw,261.725
-dce,setup_slack_ns,-0.117237
+dce,power_mw,261.633
+dce,setup_slack_ns,0.050274
 dce,synth_cells,41011
-dce,timed_endpoints,71411
-dce,wire_length_um,5.86715e+06
+dce,timed_endpoints,71410
+dce,wire_length_um,5.85836e+06
