@@ -9,10 +9,10 @@ document gives what the chip integrator needs to place, supply, clock, time
 and test the block. The functions, ports and registers are specified in
 "Troutdale-DCE Specification" and "Troutdale-DCE Interface".
 
-Every figure here comes from the last full build of the frozen RTL and its
-sign-off run, signoff-10, and from the project's own checks on the same
-database. That database is not signed off: signoff-10 ended with SIGNOFF
-FAIL, and the open items are listed in section 9. The tables marked as
+Every figure here comes from the release build of the frozen RTL and its
+sign-off run, signoff-12, and from the project's own checks on the same
+database. signoff-12 ended with SIGNOFF PASS; the project's own clock check
+fails on skew, and that and the other open items are listed in section 9. The tables marked as
 generated are written by ``make integration-tables`` from the reports named
 in section 1, each marker naming the run that made the table, so they are
 refreshed from a new build without editing the text.
@@ -24,11 +24,11 @@ Figure                     Value
 =========================  ====================================================
 Die                        2906.4 x 1946.7 um, class BLOCK, origin at 0, 0
 Supply                     1.2 V, five VDD and five VSS taps on TopMetal2
-Power at the peak          261.7 mW, 184.5 mW of it in the macros
-                           (signoff-10)
+Power at the peak          261.6 mW, 184.5 mW of it in the macros
+                           (signoff-12)
 Clocks                     ``clk`` 8.0 ns, ``pclk`` 20.0 ns asynchronous,
                            ``clk`` 40.0 ns in scan shift
-Scan                       8 chains of 1,068 flops (signoff-10)
+Scan                       8 chains of 1,068 flops (signoff-12)
 Memory BIST                March C- on all macros, 41 us at 125 MHz
 =========================  ====================================================
 
@@ -75,7 +75,7 @@ every view, so that the integrator gets the figures of a miss too.
 1.3 Sources of the figures
 --------------------------
 
-The generated tables are taken from the files listed below. For signoff-10
+The generated tables are taken from the files listed below. For signoff-12
 the sign-off folder is ``build/signoff/dce`` of that run, and the own checks
 ran on its database.
 
@@ -115,7 +115,7 @@ not simulated, because the kit's cell models have no supply pins.
 The pins by edge, as read back from the abstract, are listed below. West
 carries no pin.
 
-.. generated table pins, run signoff-10
+.. generated table pins, run signoff-12
 
 =====  ====  =================  =====================================================================
 Edge   Pins  Layers             Port groups
@@ -147,8 +147,8 @@ writes stream at one beat per cycle (38,175 to 77,148 ns), with every macro
 brought to full activity on top. A two-port macro is given a read and a
 write every cycle (9.79 mW), and a bitmap macro a write every cycle
 (10.0 mW). The macros' power is the kit's typical figure, so the power, the
-IR drop and the EM figures are estimates. The block draws 261.5 mW at the
-peak in signoff-10, 218.1 mA on each rail, and the reports scale every
+IR drop and the EM figures are estimates. The block draws 261.6 mW at the
+peak in signoff-12, 218.3 mA on each rail, and the reports scale every
 current by 1.25.
 
 Static IR drop is linear in current, so the specification's limit of 2% per
@@ -162,21 +162,21 @@ grid, with the chip grid taken as ideal at the taps. The sum of the five
 taps of each rail matches the rail's supply current within 0.1%. The taps,
 with their centres and currents at 1.25 times the peak, are listed below.
 
-.. generated table taps, run signoff-10
+.. generated table taps, run signoff-12
 
 ====  ===  =====  ======  ======  ======================  =============
 Rail  Tap  Edge   x (um)  y (um)  Current at 1.25 x (mA)  Share of rail
 ====  ===  =====  ======  ======  ======================  =============
-VDD   0    south  968.8   15.0    59.77                   21.9%
-VDD   1    south  1937.6  15.0    57.75                   21.2%
-VDD   2    north  484.4   1931.7  55.03                   20.2%
-VDD   3    north  1453.2  1931.7  57.02                   20.9%
-VDD   4    north  2422.0  1931.7  43.07                   15.8%
-VSS   0    south  484.4   15.0    47.33                   17.3%
-VSS   1    south  1453.2  15.0    46.11                   16.9%
-VSS   2    south  2422.0  15.0    46.20                   16.9%
-VSS   3    north  968.8   1931.7  77.66                   28.5%
-VSS   4    north  1937.6  1931.7  55.33                   20.3%
+VDD   0    south  968.8   15.0    59.74                   21.9%
+VDD   1    south  1937.6  15.0    57.73                   21.2%
+VDD   2    north  484.4   1931.7  55.01                   20.2%
+VDD   3    north  1453.2  1931.7  57.01                   20.9%
+VDD   4    north  2422.0  1931.7  43.06                   15.8%
+VSS   0    south  484.4   15.0    47.30                   17.3%
+VSS   1    south  1453.2  15.0    46.09                   16.9%
+VSS   2    south  2422.0  15.0    46.18                   16.9%
+VSS   3    north  968.8   1931.7  77.64                   28.4%
+VSS   4    north  1937.6  1931.7  55.31                   20.3%
 ====  ===  =====  ======  ======  ======================  =============
 
 3.3 IR drop
@@ -185,16 +185,16 @@ VSS   4    north  1937.6  1931.7  55.33                   20.3%
 The worst static drop of each rail at 1.25 times the peak is listed below,
 with the share of the 2% limit that the block uses. The drop of the chip
 grid up to the taps adds to the block's own, so the chip must keep its drop
-at the taps within the rest of the limit: on signoff-10 about 23% of it
+at the taps within the rest of the limit: on signoff-12 about 23% of it
 on each rail.
 
-.. generated table ir-drop, run signoff-10
+.. generated table ir-drop, run signoff-12
 
 ====  ======================  =========  ========  =================  ==================  ======
 Rail  Current at 1.25 x (mA)  Drop (mV)  Drop (%)  Share of 2% limit  Worst node (um)     Result
 ====  ======================  =========  ========  =================  ==================  ======
-VDD   272.9                   18.55      1.546     77.3%              (538.08, 733.32)    within
-VSS   272.9                   18.40      1.533     76.7%              (352.825, 1130.48)  within
+VDD   272.9                   18.50      1.542     77.1%              (538.08, 733.32)    within
+VSS   272.9                   18.39      1.533     76.6%              (352.825, 1130.48)  within
 ====  ======================  =========  ========  =================  ==================  ======
 
 3.4 Electromigration
@@ -206,15 +206,15 @@ Clock trunks above the leaf buffers are held to twice the minimum width of
 their layer instead. The worst ratio of current to limit on each layer is
 listed below.
 
-.. generated table em, run signoff-10
+.. generated table em, run signoff-12
 
 ============  ===================  ===================  ======
 Layer         VDD current / limit  VSS current / limit  Result
 ============  ===================  ===================  ======
-Metal1        0.639                0.641                within
-Via1          0.123                0.116                within
-Via2          0.123                0.116                within
-Via3          0.123                0.116                within
+Metal1        0.626                0.641                within
+Via1          0.121                0.116                within
+Via2          0.121                0.116                within
+Via3          0.121                0.116                within
 Metal4        0.168                0.220                within
 Via4          0.151                0.116                within
 Metal5        0.767                0.548                within
@@ -222,10 +222,10 @@ TopVia1       0.200                0.133                within
 TopMetal1     0.474                0.395                within
 TopVia2       0.122                0.149                within
 TopMetal2     0.147                0.155                within
-Clock trunks  1169 of 1169 nets    at 2 x width         within
+Clock trunks  1167 of 1167 nets    at 2 x width         within
 ============  ===================  ===================  ======
 
-On signoff-10 every supply layer and via layer is within its limit; the
+On signoff-12 every supply layer and via layer is within its limit; the
 worst is Metal5 on VDD at 0.767 of it. Every clock trunk net is routed at
 its rule's width.
 
@@ -241,7 +241,7 @@ Metal3 in the upper half of the east edge. Both are taken as driven by an
 ``sg13g2_buf_4`` (``set_driving_cell`` in the constraints), which gives the
 slew at ``clk`` listed below. The integrator's clock must arrive no slower.
 
-.. generated table slew, run signoff-10
+.. generated table slew, run signoff-12
 
 ======  ====================
 Corner  Slew at ``clk`` (ns)
@@ -260,27 +260,29 @@ corner (``make check-clock``). The specification's limits are 3.0 ns of
 insertion at the slow corner and 0.6 ns of skew at every corner. The figures
 are listed below, and the chip balances its tree against them.
 
-.. generated table clock, run signoff-10
+.. generated table clock, run signoff-12
 
 =======  =====  =====  ==============  ==============  =========  ======
 Corner   Clock  Sinks  Registers (ns)  Macros (ns)     Skew (ns)  Result
 =======  =====  =====  ==============  ==============  =========  ======
-slow     clk    8481   1.873 to 2.950  1.635 to 2.664  1.315      fail
-slow     pclk   89     0.937 to 1.645  -               0.708      fail
-typical  clk    8481   1.221 to 2.012  1.062 to 1.785  0.950      fail
-typical  pclk   89     0.587 to 1.056  -               0.469      pass
-fast     clk    8481   0.826 to 1.456  0.738 to 1.286  0.718      fail
-fast     pclk   89     0.388 to 0.716  -               0.328      pass
+slow     clk    8481   1.869 to 2.761  1.533 to 2.414  1.228      fail
+slow     pclk   89     0.974 to 1.679  -               0.705      fail
+typical  clk    8481   1.217 to 1.791  1.008 to 1.581  0.783      fail
+typical  pclk   89     0.610 to 1.071  -               0.461      pass
+fast     clk    8481   0.825 to 1.300  0.708 to 1.117  0.592      pass
+fast     pclk   89     0.402 to 0.720  -               0.318      pass
 =======  =====  =====  ==============  ==============  =========  ======
 
 The SRAM clocks are early by design. Each macro's clock pins are taken from
 the tree one buffer level, about 0.3 ns, ahead of the leaves of its capture
 flops (nets ``clock_advance_*``), so the macro columns of the table start
 earlier than the registers. The skew in the table counts that advance.
-On signoff-10 the advance did not hold at every macro after routing:
-reorder slice 0's clock pins are reached about 0.33 ns after its capture
-flops at slow (the ECO's extraction), which is the worst setup path of
-section 9.
+The advance does not hold at every macro after routing, so the last ECO
+round enters the advance buffer of each macro whose read paths come within
+0.1 ns of a setup miss at the clock input of the gate above its capture
+flops. On signoff-12 that took four macros (bitmap macro 0, reorder slices
+0, 2 and 3); bitmap macro 0's clock pins are the earliest of the table, and
+every SRAM read path meets setup at sign-off.
 
 
 5 Port budgets
@@ -374,7 +376,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths below
 are those traced in the final netlist by ``make check-scan``, which shifted
 a pattern through every chain with no wrong bit.
 
-.. generated table chains, run signoff-10
+.. generated table chains, run signoff-12
 
 =====  ==============  ===============  =====
 Chain  Input           Output           Flops
@@ -411,7 +413,7 @@ constant (0x3D3C2E73, or 0x520752071446069D for a bitmap macro). The runs are
 listed below. The fault-free BIST run on the final netlist is sign-off's
 ``test=bist`` gate-level run.
 
-.. generated table bist, run signoff-10
+.. generated table bist, run signoff-12
 
 =======================================  ==========================  ===========  =============  ==================  =======================  ======
 Macro with the fault                     Fault                       BIST_STATUS  Fail bit       Signature           Start to DONE read (ns)  Result
@@ -423,11 +425,11 @@ Macro with the fault                     Fault                       BIST_STATUS
 8 Clock domain crossings
 ===============================================================================
 
-The crossings found by sign-off's crossing check on signoff-10, and their
+The crossings found by sign-off's crossing check on signoff-12, and their
 schemes, are listed below. The check found no unlisted crossing and no
 register without a clock in any mode.
 
-.. generated table crossings, run signoff-10
+.. generated table crossings, run signoff-12
 
 ============  ==========================  =========  ======
 Scheme        From (first of the entry)   Crossings  Result
@@ -449,15 +451,24 @@ are false paths.
 9 Open items and estimates
 ===============================================================================
 
-signoff-10 ended with SIGNOFF FAIL, with these open items: setup at the slow
-corner (-0.117 ns over 32 endpoints, SRAM read paths of reorder slice 0),
-hold into reorder slice 0's write data ``B_DIN[19]`` (-0.024 ns at fast),
-clock skew in the project's own check (clk 1.315 ns at slow, pclk 0.708
-ns), and 6 TopMetal1 spacing markers with 3 TM1.b DRC markers in one place
-between two clock trunks of the source ingress over the reorder column;
-LVS is clean. The hand-off views are those of this database, and
-``signoff run --release`` on it also ended with SIGNOFF FAIL
-(runs/signoff-10.rst).
+signoff-12 ended with SIGNOFF PASS: setup +0.050 ns at slow, hold +0.037 ns
+at fast, no routing, DRC, LVS or antenna error (runs/signoff-12.rst). The
+hand-off views are those of this database. ``signoff run --release`` on it, with the
+lock compared, also ended with SIGNOFF PASS (release 1.0, commit
+``a7afb76``).
+
+Open: the project's own clock check fails on skew, clk 1.228 ns at slow and
+0.783 ns at typical (0.592 ns at fast passes) and pclk 0.705 ns at slow,
+against 0.6 ns; insertion passes (2.761 ns at slow). The chip balances its
+tree against the arrivals of section 4.2, not against a single figure.
+
+The views read back in OpenSTA (hand-off netlist, SPEF and ``dce_func.sdc``,
+``make views-readback``) give a worst func setup slack of -0.140 ns at slow,
+where sign-off gives +0.050 ns on the same path (``u_table.head[0]`` to the
+enable of ``u_peer_ingress.u_delay0_gate``); with sign-off's own slow SPEF
+the read-back gives -0.120 ns. The cause of the rest of the gap is not
+known. An integrator who times the block from these views in OpenSTA should
+expect to see that path fail by about 0.14 ns at slow.
 
 The following were not run: dynamic IR drop, EM of signal and clock nets by
 current, timing models of the bist and shift modes (the Liberty files model

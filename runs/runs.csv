@@ -74,3 +74,10 @@ signoff-10-eco2,b61c294,ECO round 2 (own extraction after),-0.095,-1.089,-0.035,
 signoff-10,b61c294,sign-off run (SIGNOFF FAIL 24 passed; lvs failed only on its pending row),-0.117,-1.778,-0.024,,3,1159672,59775
 signoff-11,721f1ed,make signoff with the SRAM advance re-tap on signoff-10's stage databases: ECO round 1's incremental global route congested and its detailed route stopped (DRT-0352); no sign-off,,,,,,,
 signoff-11-eco3-retap,f30b47a,third ECO round with the SRAM advance re-tap on signoff-10's result; signoff run (routing drc slack failed only on their pending rows; lvs record pass),0.038,0.000,0.034,,0,,
+signoff-12-grt,a7afb76,global route and repair (fitted parasitics),-0.281,-3.635,-0.326,0,,,
+signoff-12-route,a7afb76,detailed route,,,,,229,,
+signoff-12-eco1,a7afb76,ECO round 1 (own extraction after; 43 hold buffers),-0.296,-6.578,-0.193,,0,,
+signoff-12-eco2,a7afb76,ECO round 2 (own extraction after; 9 hold buffers),-0.190,-4.003,0.047,,0,,
+signoff-12-eco3,a7afb76,ECO round 3 with the SRAM advance re-tap (4 re-taps; the flow's final report after),0.09,0.000,,,0,,
+signoff-12,a7afb76,sign-off run within make signoff (SIGNOFF PASS 28 passed),0.050,0.000,0.037,,0,1160537,59814
+signoff-12-release,2475b02,release run (signoff run --release) on signoff-12's build from the main checkout (SIGNOFF PASS 30 passed; lock and record pass),0.050,0.000,0.037,,0,1160537,59814

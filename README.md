@@ -10,85 +10,76 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed design of signoff-10, the last full build of
-the frozen RTL (`doc/layout.png`, made from its GDS by
-flow/finish_image.py with the arguments of `make layout-final`;
-`doc/layout_placed.png` shows its placement, by `make layout-image`): three
-columns of two-port macros in four rows (stripe bank 0, stripe bank 1,
-reorder queue, one 32-bit slice a row), the two bitmap macros at the north
-edge and the east spine with the APB, register, BIST and host logic.
+The picture shows the routed design of signoff-12, the release build
+(`doc/layout.png`, made from its GDS by flow/finish_image.py with the
+arguments of `make layout-final`; `doc/layout_placed.png` shows its
+placement, by `make layout-image`): three columns of two-port macros in
+four rows (stripe bank 0, stripe bank 1, reorder queue, one 32-bit slice a
+row), the two bitmap macros at the north edge and the east spine with the
+APB, register, BIST and host logic.
 
 
-## Status
+## Status: release 1.0
 
-The design is **not signed off**, and release 1.0 is not made. The last
-full sign-off run is signoff-10 (runs/signoff-10.rst): `make signoff
-NUM_CORES=11 JOBS=11` in a clean clone of main at `b61c294`, from an empty
-build folder in one make call, then `signoff run signoff/dce.toml
---record`, the own checks and the views. Its verdict is SIGNOFF FAIL with
-24 checks passing; LVS failed only on its pending row (no LVS error), and
-routing, DRC and slack are open, each miss with its row in
-`signoff/pending`. `signoff run signoff/dce.toml --release` on the same
-build, from this checkout so that the lock is compared, ended with
-SIGNOFF FAIL, 27 passed (routing, DRC and slack failed; lock, record and
-LVS passed). `make views`, `make views-readback`, `make
-check-bist-netlist` and `make integration-tables` ran on it;
-doc/integration.rst carries its figures.
+Release 1.0 is commit `a7afb76`, built as signoff-12 (runs/signoff-12.rst):
+`make signoff NUM_CORES=11 JOBS=11` in a clean clone of that commit, from
+an empty build folder in one make call, which ran the flow to GDS, then
+`signoff run signoff/dce.toml --record`, the own checks and the hand-off
+views. The sign-off command's verdict is **SIGNOFF PASS** (28 passed; lock,
+frozen, rebuilt, levels, faults and record not applicable in the clone).
+`signoff run signoff/dce.toml --release` on the same build, from the main
+checkout at `2475b02` (the next commit, which adds that build's
+runs/signoff.csv) so that the lock is compared, also gave **SIGNOFF PASS**
+(30 passed; frozen, rebuilt, levels and faults not applicable).
+Later commits add only the records of that build and these documents.
 
-- setup -0.117 ns at slow (32 endpoints, TNS -1.778 ns), SRAM read paths
-  of reorder slice 0: the macro's clock pins came 0.33 ns after its
-  capture flops after the ECO's route, where the tree stage put them 0.3
-  ns ahead; hold -0.024 ns at fast into reorder slice 0's write data;
-- 6 TopMetal1 spacing markers and 3 TM1.b DRC markers in one place between
-  two clock trunks of the source ingress over the reorder column;
-- the own clock check's skew: clk 1.315 ns at slow, pclk 0.708 ns
-  (cause read in runs/backend-20-clock-skew-groups.rst).
+The design is signed off by the project's sign-off command. One of the
+project's own checks fails and stays open in `signoff/pending`:
 
-Trials on earlier databases (runs/backend-21-advance-retap.rst): entering
-each near-critical SRAM's clock advance buffer at the clock input of the
-gate above its capture flops (`ECO_ADVANCE_RETAP=1`) gave, on a copy of
-signoff-09's build after further ECO rounds, a sign-off run with no setup,
-hold, routing, DRC or LVS miss (setup +0.055 ns, hold +0.034 ns); every
-failed check there failed only on its pending row. Its first full build
-(runs/signoff-11.rst) stopped in the ECO's detailed route on a congested
-incremental global route when it ran in the first ECO round. Run as a third
-round on signoff-10's result (a trial, same record), it routed clean, and
-the sign-off run on it found no setup, hold, routing, DRC or LVS miss
-(setup +0.038 ns, hold +0.034 ns); the flow now runs three ECO rounds with
-the re-tap in the third, not yet through a full `make signoff`. A setup
-margin for the ECO's sizing (on by default) gained nothing measurable.
+- clock skew (`make check-clock`): clk 1.228 ns at slow and 0.783 ns at
+  typical against 0.6 ns (0.592 ns at fast passes), pclk 0.705 ns at slow.
+  The gates are entered at different depths and seven wide gated groups
+  spread inside (runs/backend-20-clock-skew-groups.rst); five attempts are
+  recorded in the pending row. Insertion (2.761 ns at slow) passes.
+
+A weakness found on the hand-off views: timed in OpenSTA from the views
+(`make views-readback`), the worst func setup path reads -0.140 ns at slow
+where sign-off reads +0.050 ns (runs/signoff-12.rst, doc/integration.rst
+section 9); its cause is not known.
 
 What was not run: the sign-off command's extra DRC decks (the command
-leaves them out of a design of this size); any silicon measurement.
-Earlier fixes and findings are in runs/history.rst and the run records.
+leaves them out of a design of this size); dynamic IR drop; timing models of
+the bist and shift modes; any silicon measurement. Earlier fixes and
+findings are in runs/history.rst and the run records.
 
 ## Targets and results
 
-Figures come from signoff-10. The limits are the requirements' and those
+Figures come from signoff-12. The limits are the requirements' and those
 of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 `runs/signoff.csv` holds the figures that the sign-off command recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-10 |
-| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,573 logic cells without buffers and ties, 41,011 at synthesis, 59,775 placed | signoff-10 |
-| Macros | 14 at full size | 14 placed, 2,108,006 um2 | signoff-10 |
-| Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 58.8% of the core used | signoff-10 |
-| Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-10 (bench) |
-| Function | bench, coverage 90%, mutants | bench, gatesim and equivalence pass; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-10 |
-| Setup, every mode | no violation | -0.117 ns at slow in func and bist (32 endpoints, TNS -1.778 ns); shift +2.540 ns | signoff-10 |
-| Hold, every corner | no violation | -0.024 ns at fast in func and bist (1 endpoint, reorder slice 0 B_DIN[19]); shift passes; +0.074 ns at typical, +0.111 ns at slow | signoff-10 |
-| Slew, load, fanout | Liberty and macro limits | pass, port buffers pass | signoff-10 |
-| Clock insertion delay | at most 3.0 ns | 2.950 ns at slow | signoff-10, `make check-clock` |
-| Clock skew | at most 0.6 ns | clk 1.315 ns at slow, 0.950 ns at typical, 0.718 ns at fast; pclk 0.708 ns at slow | signoff-10, `make check-clock` |
-| Clock pin slew, port skew | 150 ps at typical; 0.5 ns | 93.2 ps; clk 0.410 ns, pclk 0.455 ns at slow | signoff-10 |
-| Power | reported | 261.7 mW at the peak workload (macros 184.5 mW) | signoff-10 |
-| Static IR drop | 1.6% at the peak | 1.237% (14.84 mV on VDD, 14.7 mV on VSS) | signoff-10 |
-| EM at 1.25 x peak | 60% of the LEF DC limit | Metal5 0.767, Metal1 0.641 of that limit; every trunk at its width | signoff-10, `make check-em`, `make check-trunk` |
-| Routing, DRC, LVS | clean | 6 TopMetal1 spacing markers and 3 TM1.b in one place; LVS clean | signoff-10 |
-| Antenna | no net over the rule | 0 | signoff-10 |
-| Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-10, `make check-scan` |
-| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim); on the final netlist each of two planted macro faults is flagged in BIST_STATUS with its own signature | signoff-10, `make check-bist-netlist` |
+| Clock | 125 MHz core, 50 MHz APB, 25 MHz scan | constrained so; sdc and constrained pass | signoff-12 |
+| Standard cells | about 31,000 (TABLE_DEPTH 32) | 32,573 logic cells without buffers and ties, 41,011 at synthesis, 59,814 placed | signoff-12 |
+| Macros | 14 at full size | 14 placed, 2,108,006 um2 | signoff-12 |
+| Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 58.9% of the core used | signoff-12 |
+| Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-12 (bench) |
+| Function | bench, coverage 90%, mutants | bench, gatesim and equivalence pass; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-12 |
+| Setup, every mode | no violation | +0.050 ns at slow in func and bist; shift +2.914 ns | signoff-12 |
+| Hold, every corner | no violation | +0.037 ns at fast in func and bist; +0.074 ns at typical, +0.106 ns at slow; shift +0.061 ns | signoff-12 |
+| Slew, load, fanout | Liberty and macro limits | pass, port buffers pass | signoff-12 |
+| Clock insertion delay | at most 3.0 ns | 2.761 ns at slow | signoff-12, `make check-clock` |
+| Clock skew | at most 0.6 ns | clk 1.228 ns at slow, 0.783 ns at typical, 0.592 ns at fast; pclk 0.705 ns at slow (open) | signoff-12, `make check-clock` |
+| Clock pin slew, port skew | 150 ps at typical; 0.5 ns | 107.3 ps; 0.499 ns | signoff-12 |
+| Power | reported | 261.6 mW at the peak workload (macros 184.5 mW) | signoff-12 |
+| Static IR drop | 1.6% at the peak | 1.233% (14.8 mV on VDD, 14.7 mV on VSS) | signoff-12 |
+| IR at 1.25 x peak | 2% | 1.542% on VDD, 1.533% on VSS | signoff-12, `make views` |
+| EM at 1.25 x peak | 60% of the LEF DC limit | Metal5 0.767, Metal1 0.641 of that limit; every trunk at its width | signoff-12, `make check-em`, `make check-trunk` |
+| Routing, DRC, LVS | clean | no marker, no DRC marker (590 rules), LVS clean | signoff-12 |
+| Antenna | no net over the rule | 0 | signoff-12 |
+| Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-12, `make check-scan` |
+| BIST | March C- on all 14 macros | passes on the RTL and both netlists (gatesim); on the final netlist each of two planted macro faults is flagged in BIST_STATUS with its own signature | signoff-12, `make check-bist-netlist` |
 
 ## Using the repository
 
