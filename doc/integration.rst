@@ -466,7 +466,9 @@ The views read back in OpenSTA (hand-off netlist, SPEF and ``dce_func.sdc``,
 ``make views-readback``) give a worst func setup slack of -0.140 ns at slow,
 where sign-off gives +0.050 ns on the same path (``u_table.head[0]`` to the
 enable of ``u_peer_ingress.u_delay0_gate``); with sign-off's own slow SPEF
-the read-back gives -0.120 ns. The cause of the rest of the gap is not
+the read-back gives -0.120 ns. Every cell of the path is about 2% slower in
+the read-back than in sign-off's report, and OpenSTA's prima and arnoldi
+delay calculators give -0.107 and -0.241 ns; the cause of the gap is not
 known. An integrator who times the block from these views in OpenSTA should
 expect to see that path fail by about 0.14 ns at slow.
 

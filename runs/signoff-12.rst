@@ -159,6 +159,12 @@ of -0.140 ns at slow, where sign-off gives +0.050 ns, on the same path
 slow SPEF in place of the view's it gives -0.120 ns, so about 0.02 ns comes
 from the views' extraction and the rest from the data path's delays in that
 session (data arrival 8.860 ns against sign-off's 8.702 ns, the clock
-arrivals within 0.03 ns). The cause is not read further. At typical and
+arrivals within 0.03 ns). Compared stage by stage, every cell of the
+path is 1 to 10 ps slower in the read-back than in sign-off's report, about
+2% each, clock buffers too, so the gap is spread along the path and not in
+one net. With sign-off's SPEF and OpenSTA's other delay calculators the
+path reads -0.107 ns (prima) and -0.241 ns (arnoldi), so the choice of
+calculator does not explain it either; the cause is not known. The
+comparison scripts were run by hand and are not committed. At typical and
 fast the read-back gives +1.485 and +2.283 ns. signoff-10's read-back
 showed the same kind of gap (-0.213 against -0.117 ns).
