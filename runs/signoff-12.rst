@@ -120,6 +120,50 @@ ns. A trial of the tree builder's ``-balance_levels`` on signoff-10's
 placement printed CTS-0132 (the option is obsolete in the installed
 OpenROAD) and was stopped; it is not counted as an attempt.
 
+Power reports at 1.25 times the peak (excerpts)
+------------------------------------------------
+
+``make views`` within the make call wrote ``build/handoff/ir_report.txt``
+and ``build/handoff/em_report.txt`` from sign-off's own IR solve of this
+build. The drop is linear in current, so the 2% limit at 1.25 times is the
+specification's 1.6% at the peak. The IR report, first lines and the
+check of the tap currents against the supply current::
+
+   Static IR drop at 1.25 times the peak workload's power
+   Run            signoff-12, sign-off's own IR solve in build/signoff/dce/ir
+   Power          261.6 mW at the peak, 327.0 mW scaled, macros 184.5 mW of it
+   Workload       bench run 'test=workload', window 38175 to 77148 ns, with every macro at full activity on top
+                  (a read and a write every cycle on a two-port macro, a write every cycle on a bitmap macro)
+   Macro power    RM_IHPSG13_1P_512x64_c2_bm_bist 10 mW each, the kit's typical figure
+   Macro power    RM_IHPSG13_2P_512x32_c2_bm_bist 9.79 mW each, the kit's typical figure
+   Scaling        the drop is linear in current, so the 2% limit at 1.25 times is 1.60% at the peak
+   rail  current A  drop mV scaled mV scaled % limit % of limit  worst node
+   VDD      0.2183    14.80     18.50    1.542    2.00    77.1%  FILLER_191_1099/VDD on Metal1 at (538.08, 733.32) um  pass
+   VSS      0.2183    14.71     18.39    1.533    2.00    76.6%  u_stripe_bank0.u_slice2_ram.u_macro/VSS! on Metal1 at (352.825, 1130.48) um  pass
+   ...
+   VDD   sum of taps 218.03 mA against 218.33 mA supply current (0.262 W / 1.2 V), -0.14%  pass
+   VSS   sum of taps 218.02 mA against 218.33 mA supply current (0.262 W / 1.2 V), -0.14%  pass
+   IR PASS
+
+The EM report, its basis and the worst layers (every supply layer and via
+layer is listed in the report; the worst ratio of all is Metal5 on VDD)::
+
+   Electromigration at 1.25 times the peak workload's current
+   Run            signoff-12, currents of sign-off's own IR solve in build/signoff/dce/ir
+   Power          261.6 mW at the peak, 327.0 mW scaled, macros 184.5 mW of it
+   Workload       bench run 'test=workload', window 38175 to 77148 ns, with every macro at full activity on top
+                  (a read and a write every cycle on a two-port macro, a write every cycle on a bitmap macro)
+   Macro power    RM_IHPSG13_1P_512x64_c2_bm_bist 10 mW each, the kit's typical figure
+   Macro power    RM_IHPSG13_2P_512x32_c2_bm_bist 9.79 mW each, the kit's typical figure
+   Limit          60% of the technology LEF's DCCURRENTDENSITY AVERAGE, for 15 years at a 125 C junction
+   ...
+   VSS    Metal1      0.641  0.3844 mA/um over 0.44 um at (1594.37, 653.94)
+   VDD    Metal1      0.626  0.3756 mA/um over 0.44 um at (783.37, 733.32)
+   VDD    Metal5      0.767  0.9200 mA/um over 4 um at (479.34, 1917.84)
+   VDD    TopMetal1   0.474  4.2670 mA/um over 14 um at (966.68, 24.96)
+   1167 trunk nets (1167 routed), 2191 leaf nets not judged
+   EM PASS
+
 Release run
 -----------
 
