@@ -179,8 +179,9 @@ input changed), with its build folder linked to this build's, 18:42 to
 lock (2 items) and record (22 items, within 2% of runs/signoff.csv)
 passed, with every check of the run above. The README, this record, the
 run table, the layout pictures and the integration notes' text were edited
-in the working tree while the run went on; none of them is an input of a
-check, and they were committed after it.
+in the working tree while the run went on and committed after it; the
+configuration (signoff/dce.toml and the locked limits) names none of them,
+and the record check reads runs/signoff.csv, which did not change.
 
 Hand-off steps on this build
 ----------------------------
