@@ -102,8 +102,25 @@ supply has five taps on TopMetal2, that every routing layer is obstructed,
 and that each Liberty cell has exactly the abstract's signal pins. The
 netlist ``dce.v`` is compiled by Icarus with the kit's cell and macro models.
 ``dce.v`` with the SPEF of each corner and ``sdc/dce_func.sdc`` are read into
-OpenSTA, and every driven net must carry parasitics. The physical netlist is
-not simulated, because the kit's cell models have no supply pins.
+OpenSTA, every driven net must carry parasitics, and the worst func setup and
+hold slack of each corner are reported. The physical netlist is not
+simulated, because the kit's cell models have no supply pins.
+
+OpenSTA reads the Liberty files that sign-off reads. The standard cells come
+from the flow platform (revision 0.1.3), not from the kit's later revision,
+and both SRAMs from the kit. Sign-off reads the single-port SRAM from a copy
+of the platform's file in which the ``max_capacitance`` of ``A_DOUT``,
+written in farads there, is put back to the kit's 0.064 pF. That copy is
+identical to the kit's file, so the read-back needs no copy of its own.
+
+``make views-compare`` times the views in the same way and compares the
+worst func setup and hold slack of each corner with those of a sign-off run
+(make variable ``VIEWS_COMPARE_SIGNOFF``, by default ``HANDOFF_SIGNOFF``). It
+fails when a figure differs from sign-off's by more than 10 ps, when a figure
+cannot be read, or when a Liberty file read back is not one that sign-off
+read. On the views handed off with signoff-12 it fails at three of the six
+figures, for the reasons given in section 9, and it passes on views written
+from the same database by the present flow.
 
 
 2 Outline and pins
@@ -462,15 +479,92 @@ Open: the project's own clock check fails on skew, clk 1.228 ns at slow and
 against 0.6 ns; insertion passes (2.761 ns at slow). The chip balances its
 tree against the arrivals of section 4.2, not against a single figure.
 
-The views read back in OpenSTA (hand-off netlist, SPEF and ``dce_func.sdc``,
-``make views-readback``) give a worst func setup slack of -0.140 ns at slow,
-where sign-off gives +0.050 ns on the same path (``u_table.head[0]`` to the
-enable of ``u_peer_ingress.u_delay0_gate``); with sign-off's own slow SPEF
-the read-back gives -0.120 ns. Every cell of the path is about 2% slower in
-the read-back than in sign-off's report, and OpenSTA's prima and arnoldi
-delay calculators give -0.107 and -0.241 ns; the cause of the gap is not
-known. An integrator who times the block from these views in OpenSTA should
-expect to see that path fail by about 0.14 ns at slow.
+The views of signoff-12 do not time as sign-off does. ``make
+views-compare`` on them gives the worst func slacks listed below, against
+those of the signoff-12 sign-off run.
+
+======  =====  =============  ==========  ===============  ==============
+Corner  Check  Sign-off (ns)  Views (ns)  Difference (ps)  Rewritten (ns)
+======  =====  =============  ==========  ===============  ==============
+slow    setup  0.0503         0.0345      -15.8 (fail)     0.0503
+slow    hold   0.1055         0.1045      -1.0             0.1055
+typ     setup  1.5353         1.5497      +14.4 (fail)     1.5344
+typ     hold   0.0738         0.0738      0.0              0.0738
+fast    setup  2.2960         2.3341      +38.1 (fail)     2.2978
+fast    hold   0.0374         0.0299      -7.5             0.0374
+======  =====  =============  ==========  ===============  ==============
+
+The read-back was compared with sign-off one input at a time. The netlist,
+the Liberty files, the operating conditions, the delay calculator, the
+analysis settings (on-chip variation, pessimism removal, recovery, removal
+and clock gating checks) and the port drivers are the same in both, and the
+clock slew at ``clk`` is 0.116 ns at slow in both. With sign-off's own SPEF
+and its constraints as read (``effective.sdc``) in place of the views', the
+read-back gives all six of sign-off's figures to the 0.1 ps shown. The SPEF
+and the constraints of the views account for the whole difference.
+
+* Parasitics. Sign-off extracts once and times slow and fast with every
+  capacitance 12% up and down and the resistance as extracted. The views'
+  slow and fast SPEF scale resistance and capacitance alike, by 1.11 and
+  0.89. The typical SPEF is the same in both. With the views' SPEF, the slow
+  setup path (``u_table.head[0]`` to the enable of
+  ``u_peer_ingress.u_delay0_gate``) loses 15.8 ps, the fast hold path (into
+  ``A_DIN[59]`` of bitmap macro 1) loses 7.5 ps, and the fast setup path
+  gains about 9 ps.
+* Port budgets. ``dce_func.sdc`` is written once, at slow, so every ``clk``
+  port budget counts from one register (``u_release.g_fifo[3].data_q[85]``).
+  Sign-off reads the constraints at each corner and counts from the register
+  nearest the mean clock arrival there (``u_apb_bridge.bus_write`` at slow,
+  ``u_release.g_fifo[0].data_q[71]`` at typical,
+  ``u_release.seq_target[2]`` at fast). On the worst input path, from
+  ``spw_ready`` to the enable of ``u_spare_arb.u_data_gate``, the views give
+  14.4 ps more setup slack than sign-off at typical and 29.1 ps more at fast.
+
+flow/finish_views.tcl now scales only the capacitance, as sign-off does,
+and writes each mode's constraints with all three corners loaded, so that
+each port budget holds at every corner. Views written so from signoff-12's
+final database (the last column) agree with sign-off within 1.8 ps at every
+corner, and ``make views-compare`` passes on them. The views handed off with
+signoff-12 itself were written before that change: timed from them, the
+block is up to 15.8 ps pessimistic in setup at slow and 7.5 ps in hold at
+fast, and up to 38.1 ps optimistic in setup at fast, which has 2.296 ns of
+slack.
+
+The kit's own standard-cell Liberty (revision 0.1.4) is a later revision
+than the flow platform's (0.1.3), with cells about 2% slower. The block was
+implemented and signed off with 0.1.3. The views cannot carry the
+difference, because the cell delays come from whichever Liberty the
+integrator reads with the netlist, and the timing models were written with
+0.1.3. The block's worst slacks with each revision are listed below, from
+OpenSTA sessions on the signoff-12 netlist with sign-off's SPEF and
+constraints as read, in which only the standard-cell Liberty was changed.
+The input rows are the worst paths from an input port.
+
+======  ===========  ==========  ==========  ===========
+Corner  Check        0.1.3 (ns)  0.1.4 (ns)  Change (ns)
+======  ===========  ==========  ==========  ===========
+slow    setup        0.050       -0.120      -0.170
+slow    hold         0.106       0.068       -0.037
+slow    input setup  0.178       0.092       -0.086
+slow    input hold   0.315       0.242       -0.073
+typ     setup        1.535       1.469       -0.066
+typ     hold         0.074       0.045       -0.029
+typ     input setup  1.535       1.469       -0.066
+typ     input hold   0.168       0.108       -0.060
+fast    setup        2.296       2.247       -0.049
+fast    hold         0.037       0.014       -0.023
+fast    input setup  2.296       2.247       -0.049
+fast    input hold   0.089       0.043       -0.046
+======  ===========  ==========  ==========  ===========
+
+The block must be timed with the 0.1.3 cells. A chip that signs off with
+0.1.4 cells throughout sees the block's worst internal path, from
+``u_table.head[0]`` to the enable of ``u_peer_ingress.u_delay0_gate``, fail
+by 0.120 ns at slow, and must keep that margin on ``clk`` at slow. Hold
+stays positive at every corner, and every input path keeps positive slack
+against the budgets of section 5. The -0.140 ns that the read-back gave on
+signoff-12 with the kit's cells is the 0.170 ns loss of the later revision
+together with the 0.020 ns of the views' slow SPEF.
 
 The following were not run: dynamic IR drop, EM of signal and clock nets by
 current, timing models of the bist and shift modes (the Liberty files model

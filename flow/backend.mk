@@ -168,9 +168,9 @@ $(HANDOFF)/dce_%.spef $(HANDOFF)/dce_%.lib: $(BACKEND_FINAL_ODB) flow/finish_vie
 	  $(VIEW_ROUTE) -log $(HANDOFF)/timing_$*.log flow/finish_views.tcl
 
 # The mode constraints as written, and each mode's constraints as the tool
-# read them on the final database at the slow corner. The written ones stand
-# alone, because the port budgets of the sources call the sign-off command's
-# own clock arrival procedures.
+# read them on the final database with all three corners. The written ones
+# stand alone, because the port budgets of the sources call the sign-off
+# command's own clock arrival procedures.
 $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
@@ -179,9 +179,10 @@ $(HANDOFF)/sdc/common.tcl: constraints/common.tcl
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/sdc/dce_%.sdc: $(BACKEND_FINAL_ODB) $(HANDOFF)/dce_slow.spef flow/finish_views.tcl constraints/%.sdc constraints/common.tcl
+$(HANDOFF)/sdc/dce_%.sdc: $(BACKEND_FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dce_$(corner).spef) \
+                          flow/finish_views.tcl constraints/%.sdc constraints/common.tcl
 	mkdir -p $(@D)
-	VIEW_ODB=$< VIEW_STEP=sdc VIEW_CORNER=slow VIEW_MODE=$* VIEW_OUT=$(HANDOFF) VIEW_SDC=constraints/$*.sdc \
+	VIEW_ODB=$< VIEW_STEP=sdc VIEW_MODE=$* VIEW_OUT=$(HANDOFF) VIEW_SDC=constraints/$*.sdc \
 	  $(VIEW_ROUTE) -log $(HANDOFF)/sdc_$*.log flow/finish_views.tcl
 	test -s $@
 

@@ -28,7 +28,7 @@ if {$::env(VIEW_STEP) eq "netlist"} {
   exit
 }
 
-# ------------------------------------------------------------ libraries of one corner
+# ------------------------------------------------------------ libraries by corner
 array set cell_corner {
   slow slow_1p08V_125C
   typ  typ_1p20V_25C
@@ -39,17 +39,26 @@ array set sram_corner {
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
 }
-set corner $::env(VIEW_CORNER)
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+proc read_libraries {corner args} {
+  read_liberty {*}$args $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_liberty {*}$args $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$::sram_corner($corner).lib
+  }
 }
 
 # ------------------------------------------------------------ constraints of one mode
 # Written as the tool holds them after reading the mode's own files on the
-# final database, with this corner's hand-off parasitics.
+# final database, with the hand-off parasitics of all three corners, so that
+# each port budget counts from the register nearest the mean clock arrival
+# at every corner. Sign-off picks that register at each corner alone.
 if {$::env(VIEW_STEP) eq "sdc"} {
-  read_spef $out/dce_$corner.spef
+  define_corners slow typ fast
+  foreach corner {slow typ fast} {
+    read_libraries $corner -corner $corner
+  }
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $out/dce_$corner.spef
+  }
   set ::clock_tree_built 1
   source $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
@@ -66,17 +75,21 @@ if {$::env(VIEW_STEP) eq "sdc"} {
   exit
 }
 
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
+
 # ------------------------------------------------------------ parasitics
-# The kit's extraction rules hold one process corner. Slow and fast take
-# them 11% up and down, as the sign-off extraction does.
-array set rc_scale {
-  slow 1.11
+# The kit's extraction rules hold one process corner. Sign-off times slow
+# and fast with every capacitance 12% up and down and the resistance as
+# extracted (its SPEF differs only in C_UNIT), so the views do the same.
+array set capacitance_scale {
+  slow 1.12
   typ  1.00
-  fast 0.89
+  fast 0.88
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-adjust_rc -res_factor $rc_scale($corner) -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
+adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
 write_spef $out/dce_$corner.spef
 read_spef $out/dce_$corner.spef
 

@@ -14,7 +14,7 @@ HANDOFF_ROUTE   := openroad -no_init -exit -threads 2
 HANDOFF_STA     := sta -no_init -no_splash -exit
 
 .PHONY: handoff-reports handoff-selftest ir-report-selftest em-report-selftest \
-        check-bist-netlist check-bist-netlist-selftest views-readback views-readback-selftest \
+        check-bist-netlist check-bist-netlist-selftest views-readback views-readback-selftest views-compare \
         integration-tables
 
 # ------------------------------------------------------------ IR and EM reports at 1.25 times the peak
@@ -138,7 +138,7 @@ views-readback:
 	for corner in $(VIEW_CORNERS); do \
 	  READBACK_VIEWS=$(HANDOFF) READBACK_CORNER=$$corner $(HANDOFF_STA) scripts/readback_parasitics.tcl \
 	    > $(READBACK)/spef_$$corner.log 2>&1; \
-	  grep -e '^READBACK' -e '^Annotated' -e '^Clock input' $(READBACK)/spef_$$corner.log; \
+	  grep -e '^READBACK' -e '^Annotated' -e '^Worst' -e '^Clock input' $(READBACK)/spef_$$corner.log; \
 	  grep -q "^READBACK PASS parasitics $$corner" $(READBACK)/spef_$$corner.log || failed=1; \
 	  if grep -m3 -e '^Warning' -e '^Error' $(READBACK)/spef_$$corner.log; then \
 	    echo "READBACK FAIL parasitics $$corner: OpenSTA warned"; failed=1; \
@@ -146,8 +146,26 @@ views-readback:
 	done; \
 	exit $$failed
 
-# Bad input: an abstract with one APB pin moved off its edge and one VDD tap
-# taken off TopMetal2, and a SPEF with one net's section cut out.
+# ------------------------------------------------------------ views timed against sign-off
+# The netlist, SPEF and dce_func.sdc of each corner in OpenSTA with the
+# Liberty files that sign-off read, and the worst setup and hold slack of
+# each corner against the sign-off run's own, within 10 ps.
+VIEWS_COMPARE         := build/checks/views_compare
+VIEWS_COMPARE_VIEWS   ?= $(HANDOFF)
+VIEWS_COMPARE_SIGNOFF ?= $(HANDOFF_SIGNOFF)
+
+views-compare:
+	mkdir -p $(VIEWS_COMPARE)
+	for corner in $(VIEW_CORNERS); do \
+	  READBACK_VIEWS=$(VIEWS_COMPARE_VIEWS) READBACK_CORNER=$$corner $(HANDOFF_STA) scripts/readback_parasitics.tcl \
+	    > $(VIEWS_COMPARE)/spef_$$corner.log 2>&1; \
+	done
+	python3 scripts/readback_compare.py --logs $(VIEWS_COMPARE) --signoff $(VIEWS_COMPARE_SIGNOFF) --corners "$(VIEW_CORNERS)"
+
+# Bad inputs: an abstract with one APB pin moved off its edge and one VDD tap
+# taken off TopMetal2, a typical SPEF with one net's section cut out, a slow
+# SPEF with every resistance doubled, and a sign-off table without its worst
+# setup slack.
 views-readback-selftest:
 	rm -rf $(HANDOFF_SELF)/readback
 	mkdir -p $(HANDOFF_SELF)/readback
@@ -158,6 +176,17 @@ views-readback-selftest:
 	grep -m1 '^pin .* not on an edge' $(HANDOFF_SELF)/readback/lef_lib.log
 	grep -m1 '^VDD .*TopMetal2' $(HANDOFF_SELF)/readback/lef_lib.log
 	$(call expect_failure,READBACK_VIEWS=$(HANDOFF_SELF)/readback READBACK_CORNER=typ $(HANDOFF_STA) scripts/readback_parasitics.tcl,$(HANDOFF_SELF)/readback/spef_typ.log,READBACK FAIL parasitics typ .*)
+	rm $(HANDOFF_SELF)/readback/dce_slow.spef
+	sed 's/^\*R_UNIT 1 OHM$$/*R_UNIT 2 OHM/' $(HANDOFF)/dce_slow.spef > $(HANDOFF_SELF)/readback/dce_slow.spef
+	READBACK_VIEWS=$(HANDOFF_SELF)/readback READBACK_CORNER=slow $(HANDOFF_STA) scripts/readback_parasitics.tcl \
+	  > $(HANDOFF_SELF)/readback/spef_slow.log 2>&1 || true
+	$(call expect_failure,python3 scripts/readback_compare.py --logs $(HANDOFF_SELF)/readback --signoff $(VIEWS_COMPARE_SIGNOFF) --corners slow,$(HANDOFF_SELF)/readback/compare_resistance.log,COMPARE FAIL [0-9] faults: slow setup -[0-9.]* ps.*)
+	for run in $(VIEWS_COMPARE_SIGNOFF)/timing/func/slow_*; do \
+	  mkdir -p $(HANDOFF_SELF)/readback/signoff/timing/func/$$(basename $$run); \
+	  cp $$run/sta.tcl $(HANDOFF_SELF)/readback/signoff/timing/func/$$(basename $$run)/; \
+	  grep -v '^worst.max' $$run/sta.tsv > $(HANDOFF_SELF)/readback/signoff/timing/func/$$(basename $$run)/sta.tsv; \
+	done
+	$(call expect_failure,python3 scripts/readback_compare.py --logs $(HANDOFF_SELF)/readback --signoff $(HANDOFF_SELF)/readback/signoff --corners slow,$(HANDOFF_SELF)/readback/compare_table.log,COMPARE FAIL 1 faults: slow: .*sta.tsv holds no worst max slack)
 
 handoff-selftest: ir-report-selftest em-report-selftest check-bist-netlist-selftest views-readback-selftest
 

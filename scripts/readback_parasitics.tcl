@@ -11,6 +11,9 @@ proc stop {message} {
 }
 
 # ------------------------------------------------------------ libraries of the corner
+# The standard cells are read from the flow platform's Liberty (revision
+# 0.1.3), which sign-off and the timing views read. The kit's own copy is a
+# later revision about 2% slower, and the block was not signed off with it.
 array set cell_corner {
   slow slow_1p08V_125C
   typ  typ_1p20V_25C
@@ -21,11 +24,14 @@ array set sram_corner {
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
 }
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+}
 if {[catch {
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+  foreach library $libraries {
+    read_liberty $library
+    puts "Liberty $corner: $library"
   }
 
   # ------------------------------------------------------------ netlist, parasitics, constraints
@@ -36,6 +42,12 @@ if {[catch {
 } message]} {
   stop "stopped: $message"
 }
+
+# ------------------------------------------------------------ analysis as in sign-off
+set_operating_conditions -analysis_type on_chip_variation
+set sta_crpr_enabled 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # ------------------------------------------------------------ annotation
 # Every driver of a net with a load must carry parasitics from the SPEF. The
@@ -72,13 +84,34 @@ foreach line [split $report "\n"] {
     lappend unannotated $name
   }
 }
+puts "Annotated $corner: [llength $unannotated] unannotated drivers with loads, $partial partially annotated, $floating driving nothing"
 
-# The clock pin's slew from the constraints' port driver
-set clock_slew [get_property [get_ports clk] slew_max]
+# ------------------------------------------------------------ worst setup and hold
+# The worst slack is taken first, because it frees the path ends of an
+# earlier search.
+foreach {side check} {max setup min hold} {
+  set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  if {$worst eq ""} {
+    stop "no $check path found"
+  }
+  puts [format "Worst func %s %s: %.4f ns at %s from %s" $check $corner $slack \
+    [get_full_name [get_property $worst endpoint]] [get_full_name [get_property $worst startpoint]]]
+}
+
+# The clock pin's slew from the constraints' port driver, the slower edge.
+# Both edges are read from the timing graph, because the slew_max property
+# of a port gives the falling edge alone.
+set clock_pin [sta::get_port_pin_error port clk]
+set clock_vertex [lindex [$clock_pin vertices] 0]
+set clock_slew [expr {max([$clock_vertex slew rise max], [$clock_vertex slew fall max]) * 1e9}]
 puts "Clock input slew $corner: [format %.3f $clock_slew] ns at clk"
 
-set slack [sta::worst_slack_cmd max]
-puts "Annotated $corner: [llength $unannotated] unannotated drivers with loads, $partial partially annotated, $floating driving nothing, worst func setup slack [format %.3f [expr {$slack * 1e9}]] ns"
 if {[llength $unannotated] > 0 || $partial > 0} {
   stop "[llength $unannotated] unannotated drivers with loads (first [lindex $unannotated 0]) and $partial partially annotated"
 }
