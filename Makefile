@@ -40,7 +40,7 @@ ci-early:
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/dce || status=1; \
-	$(MAKE) -k check-floorplan check-scan check-four-state check-clock check-em check-trunk || status=1; \
+	$(MAKE) -k check-floorplan check-scan check-four-state check-clock check-em check-trunk check-margins || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k views-readback views-compare || status=1; \
 	exit $$status

@@ -638,15 +638,47 @@ core reset (section 7.1).
 --------
 
 Scan is full. Every flop in the core and APB domains is a scan flop, stitched
-into 8 chains whose lengths differ by at most one, ordered by location after
-placement. The synthesis of the frozen RTL (``5d665f7``) in signoff-06 has
-8,544 flops, so a chain holds 1,068, and a load at 25 MHz takes 42.7 us.
+into 8 chains whose lengths differ by at most one, ordered by clock group
+after placement. The synthesis of the frozen RTL (``5d665f7``) in signoff-06
+has 8,544 flops, so a chain holds 1,068, and a load at 25 MHz takes 42.7 us.
 The scan shift check of signoff-06 found 8 chains of 1,068 in the final
 netlist. ``scan_in[7:0]`` and ``scan_out[7:0]`` are ports of the RTL, and
 ``test_se`` is the shift enable and the test enable of all clock gates. In
 ``test_mode`` the APB domain is clocked from ``clk`` through
 ``dce_clock_mux``, and the reset synchronizers are bypassed so that the tester
 controls both resets directly.
+
+A flop's clock group is its clock tile together with its clock gate, or with
+none where ``clk`` reaches it ungated, because after the tree stage the
+registers of one group hang below one copy of their gate in their tile
+(section 12.1). The chains visit the tiles in a serpentine and keep each
+group together, and the order is then cut into the 8 chains. A link from
+one group to the next has the register skew of section 12.2 against it, so
+it drives the SCD pin through one delay cell (``sg13g2_dlygate4sd3_1``).
+The hold budget of such a link at the fast corner (1.32 V, -40 C) is given
+below with the smallest figures of the Liberty tables.
+
+=====================================  ==========
+Term                                   Fast
+=====================================  ==========
+Launching flop, CLK to Q               0.118 ns
+Delay cell, A to X                     0.240 ns
+Both at the early derate of 0.95       0.340 ns
+SCD hold time                          -0.090 ns
+Hold uncertainty                       0.050 ns
+Register skew                          0.300 ns
+Left for clock derate                  0.080 ns
+=====================================  ==========
+
+Without the cell a link covers 0.15 ns of skew, half of the budget. The
+0.08 ns left covers the 5% clock derate on up to 0.8 ns of clock path below
+the two registers' common point on each side. At the slow corner the cell
+adds 0.54 to 0.90 ns to a path that shift times at 40 ns, and the worst
+shift setup path is the bound on the resets (+2.914 ns in signoff-12), not
+a chain link. On the placement of backend-23-scan-groups the chains hold 685
+groups and 683 delay cells (11,153 um2, 0.2% of the core). On its parasitic
+estimate with ideal clocks a link behind a delay cell holds at the fast
+corner with at least 0.408 ns, and a link inside a group with 0.169 ns.
 
 The macros are the only sources of unknown values in scan capture. They are
 bounded with bypass logic, as described in "Built-In Self-Test", section
@@ -1091,6 +1123,16 @@ such cells are budgeted in the channels. Input ports have an outside delay of
 a port needs at most one delay cell. Hold elsewhere needs the 0.05 ns
 uncertainty and is repaired at the fast corner.
 
+Sign-off must leave at least +0.05 ns of hold at the fast corner in every
+mode, because two builds of the same content do not end alike. signoff-12
+closed with +0.037 ns there. The second build of release 1.0's content, with
+the same flow, constraints and RTL on a second machine of the same kind,
+failed with -0.011 ns at a scan input of the release buffers
+(``u_release.g_fifo[0].data_q[111]``). The two builds are identical through
+global route and part at the detailed route, so the margin is their spread
+of 0.048 ns, rounded up. The ECO repairs hold to a higher figure of its own,
+derived in section 13.6.
+
 13.4 Table loop and host transport
 ----------------------------------
 
@@ -1178,6 +1220,49 @@ although ``bus_addr`` is held for the whole access, because no exception is
 declared for them. The read data now meet timing (0.009 ns, against
 -1.702 ns in signoff-05), but the read is not shown to fit until the
 address path to the signature word passes.
+
+13.6 Closure margins
+--------------------
+
+Sign-off must also leave at least +0.02 ns of setup at the slow corner in
+every mode, the setup spread of the same two builds. The ECO works on its
+own timing, which reads above sign-off's, so its margins exceed sign-off's
+by the difference that signoff-12 showed endpoint by endpoint. The ECO's
+extraction after its last route reads the worst endpoints as sign-off does
+(setup +0.050 ns at the same clock gate enable, hold +0.040 ns against
++0.037 ns at the same bitmap macro input). Over the endpoints that sign-off
+finds within 0.1 ns, it reads up to 0.075 ns more setup, at SRAM read paths
+of stripe bank 0, and up to 0.056 ns more hold, at scan inputs of the
+release and host buffers. In the paths compared, the difference lies in
+clock nets that carry the name of an instance (``clock_split_*``,
+``clock_spread_*``, ``clock_advance_*``), whose wires the ECO's timing does
+not read back from its extraction. The final database renames these nets
+for sign-off, and the ECO now renames them before it extracts as well. The
+margins below keep the difference measured on signoff-12 until a build with
+the renaming measures it again.
+
+The hold repair also estimates the nets that it makes from their places. In
+the second and third ECO rounds of signoff-12 it ended at +0.100 ns, and the
+extraction after the route read +0.047 and +0.040 ns. The setup sizing
+ended the third round at +0.056 ns, and the extraction read +0.050 ns. The
+margins are derived below, with each sum rounded up.
+
+======================================================  ==========  ==========
+Term                                                    Setup,      Hold,
+                                                        slow        fast
+======================================================  ==========  ==========
+Worst slack, signoff-12                                 +0.050 ns   +0.037 ns
+Worst slack, second build of release 1.0's content      +0.069 ns   -0.011 ns
+Sign-off margin                                         0.02 ns     0.05 ns
+ECO extraction over sign-off, endpoints within 0.1 ns   0.075 ns    0.056 ns
+Target on the ECO's extraction after its route          0.10 ns     0.11 ns
+Repair estimate above that extraction                   0.006 ns    0.060 ns
+ECO repair margin                                       0.11 ns     0.17 ns
+======================================================  ==========  ==========
+
+The repair margins are the flow's ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN``. A release build must meet both sign-off margins in every
+mode, and the project's own margin check reads them from the sign-off report.
 
 
 14 Protocol models

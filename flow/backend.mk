@@ -82,12 +82,15 @@ ECO_ROUNDS ?= 3
 # went to -0.005 ns at reorder slice 3, runs/backend-19-second-eco-round.rst).
 # Empty turns it off.
 export ECO_ADVANCE_MARGIN ?= 0.1
-# The ECO's setup sizing works to this margin (ns): the difference between
-# the ECO's extraction and sign-off's at the SRAM clock pins in signoff-09
-# (0.034 ns of arrival, 0.047 ns of slew), which left sign-off's last two
-# misses (-0.005 and -0.003 ns) behind cells that a sizing at margin 0 did
-# not touch. Empty or 0 turns it off.
-export ECO_SETUP_MARGIN ?= 0.05
+# The ECO's setup sizing at slow and hold repair at fast work to these
+# margins (ns), so that sign-off keeps +0.02 ns of setup and +0.05 ns of
+# hold, the spread between two builds of one release. On signoff-12's
+# database the ECO's own timing read above sign-off's at the endpoints
+# within 0.1 ns: its extraction by up to 0.075 ns (setup) and 0.056 ns
+# (hold), and the repair's view by a further 0.006 and 0.060 ns. Empty or
+# 0 turns the setup sizing off.
+export ECO_SETUP_MARGIN ?= 0.11
+export ECO_HOLD_MARGIN  ?= 0.17
 # An SRAM clock advance buffer whose macro's read paths come within
 # ECO_ADVANCE_MARGIN is entered again at the clock input of the gate above
 # its capture flops (flow/finish_eco.tcl). Two ECO rounds with it on the

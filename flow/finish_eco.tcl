@@ -19,6 +19,13 @@ if {$::env(ECO_STEP) eq "route"} {
 }
 set results $::env(RESULTS_DIR)
 
+# A net named like a cell (the clock tree's and the test trees' buffers
+# drive nets of their own names) loses its inner nodes when its SPEF is read
+# back: OpenSTA takes NAME:N for pin N of the cell (STA-1652, 1,001 warnings
+# in signoff-12's third round), and those wires then time without their
+# delay. The names are parted here as at the end of the flow.
+source [file join [file dirname [info script]] finish_names.tcl]
+
 # The project's constraints are read again on the built tree, as after the
 # clock tree stage, so that a constraint changed since the route (such as
 # the two-cycle BIST compare path) holds here and in the SDC written for
@@ -79,14 +86,15 @@ if {$::env(ECO_STEP) ne "route"} {
   # A clean routed database is passed on unchanged, since every edit costs
   # another detailed route. With ECO_ADVANCE_MARGIN or ECO_SETUP_MARGIN
   # set, a setup slack under the larger margin is not clean, so that the
-  # SRAM clock advance buffers and the sizing below can work to it.
+  # SRAM clock advance buffers and the sizing below can work to it, and a
+  # hold slack under ECO_HOLD_MARGIN is not clean either.
   set clean_setup 0.0
   foreach margin {ECO_ADVANCE_MARGIN ECO_SETUP_MARGIN} {
     if {[info exists ::env($margin)] && $::env($margin) ne "" && $::env($margin) > $clean_setup} {
       set clean_setup $::env($margin)
     }
   }
-  if {[worst_slack -max] >= $clean_setup && [worst_slack -min] >= 0.0} {
+  if {[worst_slack -max] >= $clean_setup && [worst_slack -min] >= $::env(ECO_HOLD_MARGIN)} {
     utl::info FLW 962 "ECO: no setup or hold miss on extracted parasitics, no edit"
     orfs_write_db $results/5_route.odb
     orfs_write_sdc $results/5_route.sdc
@@ -454,14 +462,10 @@ if {$::env(ECO_STEP) ne "route"} {
   if {[info exists ::env(ECO_ADVANCE_MARGIN)] && $::env(ECO_ADVANCE_MARGIN) ne ""} {
     utl::info FLW 995 "ECO: [eco_advance_buffers $::env(ECO_ADVANCE_MARGIN)] SRAM clock advance buffers resized"
   }
-  # The sizing works to ECO_SETUP_MARGIN (ns, default 0 when unset). In the
-  # third ECO round on signoff-09's database the ECO's extraction read
-  # -0.000 ns after its route and sign-off -0.005 ns, at
-  # u_reorder.u_slice3_ram.rd_data[18], behind an sg13g2_mux2_1 driving
-  # 26.9 fF that a sizing at margin 0 had no reason to touch; the two
-  # extractions differ at the SRAM clock pins by 0.034 ns of arrival and
-  # 0.047 ns of slew (runs/backend-19-second-eco-round.rst), so the margin
-  # is that difference, rounded up.
+  # The sizing works to ECO_SETUP_MARGIN (ns, default 0 when unset), whose
+  # value flow/backend.mk derives. A sizing at margin 0 left sign-off's last
+  # misses on signoff-09's database behind cells it had no reason to touch
+  # (runs/backend-19-second-eco-round.rst).
   set setup_margin 0.0
   if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -490,7 +494,10 @@ if {$::env(ECO_STEP) ne "route"} {
   rename design_is_routed eco_design_is_routed
   proc design_is_routed {args} { return 0 }
   est::set_parasitics_src placement
-  repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+  # ECO_HOLD_MARGIN stands above sign-off's hold margin by what this
+  # estimate and the extraction after the route read above sign-off's
+  # timing (flow/backend.mk)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
   rename design_is_routed {}
   rename eco_design_is_routed design_is_routed
 
@@ -501,7 +508,7 @@ if {$::env(ECO_STEP) ne "route"} {
   # 106 without them. Their drivers are chosen before the sizing, since the
   # sizing's gain on the extracted wires (-0.247 to -0.012 ns in that trial)
   # did not outlast the route in signoff-07 (-0.253 ns after it). The hold
-  # repair's margin of 0.1 ns covers the shorter delay that a buffered stage
+  # repair's margin also covers the shorter delay that a buffered stage
   # gives at the fast corner.
   set added [eco_buffer_drivers $setup_drivers setup]
   utl::info FLW 985 "ECO: $added buffers at drivers on setup misses that cannot be resized further"

@@ -8,8 +8,8 @@
 # u_src_ingress.g_buffer[0].data_q[100] fed the scan input of a reorder
 # register 620 um away across two SRAM rows, and that link (462.5 fF) was
 # the load of the worst setup path. Here the chains are cut and stitched
-# again in the same serpentine order on the placed locations, and both test
-# trees are rebuilt, before the electrical repair.
+# again on the placed locations, by clock group, and both test trees are
+# rebuilt, before the electrical repair.
 
 set block [ord::get_db_block]
 
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   incr cut
 }
 
-# Buffers left driving nothing, from repairs of the old links. The test
+# Buffers and delay cells left driving nothing, from the old links. The test
 # trees are still held from placement, so they are freed first.
 foreach inst [$block getInsts] {
   if {[regexp {^(test_se|test_mode)_tree_} [$inst getName]]} { $inst setDoNotTouch 0 }
@@ -50,7 +50,7 @@ set removed 0
 for {set pass 0} {$pass < 20} {incr pass} {
   set dangling {}
   foreach inst [$block getInsts] {
-    if {![restitch_is_buffer $inst]} continue
+    if {![restitch_is_buffer $inst] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
     # the ports' own buffers stay (in signoff-07 five scan_in buffers went)
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
@@ -106,25 +106,111 @@ foreach port_name {test_se test_mode} {
   utl::info FLW 931 "scan_restitch: $port_name tree of [llength $tree] buffers flattened onto [llength $leaves] pins"
 }
 
+# ------------------------------------------------------------ clock groups
+# After the tree stage a register's clock comes from the tap of its clock
+# tile, through its own gate's copy for that tile where it is gated
+# (flow/clock_tiles.tcl). Flops of one group share that subtree, so the
+# chains visit the groups whole and link two groups only where they must.
+source [file join [file dirname [info script]] clock_tiles.tcl]
+
+# The gate, the clock mux of the APB half, or none for the clk port
+proc restitch_gate {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return none }
+  return [[$driver getInst] getName]
+}
+
 # ------------------------------------------------------------ order by placed location
-set dbu   [$block getDefUnits]
-set strip [expr {round(60.0 * $dbu)}]
+# Tiles are visited in a serpentine over the tile grid. Inside a tile the
+# next group is the one with an end nearest the last flop, entered from that
+# end, and the flops of a group follow a serpentine of strips.
+set dbu [$block getDefUnits]
 set chain_count 8
-set keyed {}
+set group_of [dict create]
+set members  [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $strip}]
-  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-}
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set tile [clock_tiles::of_inst $inst]
+  set group [list $tile [restitch_gate $inst]]
+  dict set group_of $inst $group
+  dict lappend members $group $inst
 
+  # Legalization and the tree stage still move flops by up to about 20 um,
+  # which takes some across a tile border after their links are built. The
+  # tile is kept on the flop (clock_tile), so that the tree stage can clock
+  # it from the tile that its links were built for.
+  set property [odb::dbIntProperty_find $inst clock_tile]
+  if {$property eq "NULL"} {
+    odb::dbIntProperty_create $inst clock_tile $tile
+  } else {
+    $property setValue $tile
+  }
+}
+
+# A group's strips are sized to its own spread and count, about
+# sqrt(3 A / n), so that a sparse group does not cross its tile on every
+# strip of a fixed height.
+set tiles [dict create]
+dict for {group flops} $members {
+  set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+  set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+  set width  [expr {max($dbu, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max($dbu, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set strip  [expr {max($dbu, round(sqrt(3.0 * $width * $height / [llength $flops])))}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set keyed {}
+  foreach flop $flops x $xs y $ys {
+    set row [expr {($y - $bottom) / $strip}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  dict lappend tiles [lindex $group 0] [lmap item $keyed {lindex $item 2}]
+}
+
+set ordered {}
+set here [lrange [clock_tiles::core] 0 1]
+set columns $clock_tiles::columns
+for {set visit 0} {$visit < $columns * $clock_tiles::rows} {incr visit} {
+  set tile_row [expr {$visit / $columns}]
+  set column   [expr {$tile_row % 2 ? $columns - 1 - $visit % $columns : $visit % $columns}]
+  set tile     [expr {$tile_row * $columns + $column}]
+  if {![dict exists $tiles $tile]} continue
+  set remaining [dict get $tiles $tile]
+  while {[llength $remaining] > 0} {
+    set nearest inf
+    for {set index 0} {$index < [llength $remaining]} {incr index} {
+      foreach end {0 end} {
+        lassign [[lindex $remaining $index $end] getLocation] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best $index
+          set reverse [expr {$end eq "end"}]
+        }
+      }
+    }
+    set flops [lindex $remaining $best]
+    if {$reverse} { set flops [lreverse $flops] }
+    set remaining [lreplace $remaining $best $best]
+    lappend ordered {*}$flops
+    set here [[lindex $flops end] getLocation]
+  }
+}
+
+# ------------------------------------------------------------ cut and stitch
+# Every link between two groups drives its SCD pin through a delay cell, so
+# that it holds at the fast corner across the register skew of the clock
+# budget (specification section 9.1). The cell stands beside the launching
+# flop, which then carries no long wire on its functional output.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set total [llength $ordered]
 set base  [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 set start 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set hops {}
+set delay_count 0
+set group_count [dict size $members]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
   set flops  [lrange $ordered $start [expr {$start + $length - 1}]]
@@ -137,12 +223,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr last -1
   }
 
-  # ------------------------------------------------------------ stitch
   set previous [restitch_port_net "scan_in\[$chain\]"]
   set before ""
+  set chain_groups 1
+  set chain_delays {}
   puts $report "chain $chain length [llength $flops]"
   foreach flop $flops {
-    [$flop findITerm SCD] connect $previous
+    set scd [$flop findITerm SCD]
+    if {$before ne "" && [dict get $group_of $flop] ne [dict get $group_of $before]} {
+      set name "scan_delay_${chain}_[llength $chain_delays]"
+      set delay [odb::dbInst_create $block $delay_master $name]
+      set net   [odb::dbNet_create $block ${name}_net]
+      [$delay findITerm A] connect $previous
+      [$delay findITerm X] connect $net
+      lassign [$before getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set previous $net
+      incr chain_groups
+      lappend chain_delays $name
+      puts $report "  delay $name from [join [dict get $group_of $before] /] to [join [dict get $group_of $flop] /]"
+    }
+    $scd connect $previous
     set q [$flop findITerm Q]
     if {[$q getNet] eq "NULL"} {
       set net [odb::dbNet_create $block "scan_chain_${chain}_[$flop getId]"]
@@ -157,6 +259,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set before $flop
     puts $report "  [$flop getName]"
   }
+  incr delay_count [llength $chain_delays]
+  utl::info FLW 933 [format "scan_restitch: chain %d of %d flops in %d clock groups, %d links between groups, %d delay cells" \
+    $chain [llength $flops] $chain_groups [llength $chain_delays] [llength $chain_delays]]
 
   # The output buffer of scan_out takes the new last flop
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -183,6 +288,8 @@ foreach hop $hops {
 }
 utl::info FLW 932 [format "scan_restitch: %d flops in %d chains, %d buffers of old links removed, links %.0f um in all, %d over 100 um, longest %.0f um" \
   $total $chain_count $removed $sum $long [lindex $hops end]]
+utl::info FLW 934 [format "scan_restitch: %d clock groups, %d delay cells (%s, %.0f um2)" \
+  $group_count $delay_count [$delay_master getName] [expr {$delay_count * [$delay_master getWidth] * [$delay_master getHeight] / double($dbu * $dbu)}]]
 
 # ------------------------------------------------------------ test trees again
 source [file join [file dirname [info script]] test_tree.tcl]

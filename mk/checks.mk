@@ -17,12 +17,13 @@ endef
 
 .PHONY: checks checks-selftest check-scan check-scan-selftest check-four-state \
         check-four-state-rtl check-four-state-selftest check-clock check-clock-selftest \
-        check-em check-em-selftest check-trunk check-trunk-selftest
+        check-em check-em-selftest check-trunk check-trunk-selftest \
+        check-margins check-margins-selftest
 
-checks: check-scan check-four-state check-clock check-em check-trunk
+checks: check-scan check-four-state check-clock check-em check-trunk check-margins
 
 checks-selftest: check-scan-selftest check-four-state-selftest check-clock-selftest \
-                 check-em-selftest check-trunk-selftest
+                 check-em-selftest check-trunk-selftest check-margins-selftest
 
 # ------------------------------------------------------------ scan shift
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
@@ -119,3 +120,26 @@ check-trunk-selftest:
 	  $(CHECKS_ROUTE) tests/cases/clock_trunk_strip.tcl
 	$(call expect_failure,TRUNK_ODB=$(CHECKS_BUILD)/trunk_selftest/stripped.odb TRUNK_CLOCKS="$(TRUNK_CLOCKS)" \
 	  $(CHECKS_ROUTE) scripts/clock_trunk_width.tcl,$(CHECKS_BUILD)/trunk_selftest/stripped.log,CLOCK TRUNK FAIL [0-9]* nets)
+
+# ------------------------------------------------------------ closure margins
+MARGINS_REPORT ?= $(CHECKS_SIGNOFF)/report.json
+MARGINS_CONFIG ?= signoff/dce.toml
+MARGINS_RUN     = python3 scripts/check_margins.py --config $(MARGINS_CONFIG) --report
+
+check-margins:
+	$(MARGINS_RUN) $(MARGINS_REPORT)
+
+# The good report passes. Bad reports: one hold figure at fast below the
+# margin, one setup figure at slow missing, and a report cut short.
+check-margins-selftest:
+	mkdir -p $(CHECKS_BUILD)/margins_selftest
+	$(MARGINS_RUN) tests/cases/margins_report.json > $(CHECKS_BUILD)/margins_selftest/good.log 2>&1 || \
+	  { cat $(CHECKS_BUILD)/margins_selftest/good.log; echo "SELF-TEST FAIL: the check failed on the good report"; exit 1; }
+	sed 's/\("hold_slack_bist_fast_1p32V_m40C_ns": \)[0-9.]*/\10.049/' tests/cases/margins_report.json \
+	  > $(CHECKS_BUILD)/margins_selftest/low_hold.json
+	$(call expect_failure,$(MARGINS_RUN) $(CHECKS_BUILD)/margins_selftest/low_hold.json,$(CHECKS_BUILD)/margins_selftest/low_hold.log,MARGIN FAIL hold bist fast_1p32V_m40C +0.0490 ns below +0.050 ns)
+	grep -v '"setup_slack_shift_slow_1p08V_125C_ns"' tests/cases/margins_report.json \
+	  > $(CHECKS_BUILD)/margins_selftest/no_setup.json
+	$(call expect_failure,$(MARGINS_RUN) $(CHECKS_BUILD)/margins_selftest/no_setup.json,$(CHECKS_BUILD)/margins_selftest/no_setup.log,MARGINS FAIL setup shift: no slow corner figure .*)
+	head -c 300 tests/cases/margins_report.json > $(CHECKS_BUILD)/margins_selftest/cut.json
+	$(call expect_failure,$(MARGINS_RUN) $(CHECKS_BUILD)/margins_selftest/cut.json,$(CHECKS_BUILD)/margins_selftest/cut.log,MARGINS FAIL report .* unreadable: .*)

@@ -82,3 +82,4 @@ signoff-12-eco3,a7afb76,ECO round 3 with the SRAM advance re-tap (4 re-taps; the
 signoff-12,a7afb76,sign-off run within make signoff (SIGNOFF PASS 28 passed),0.050,0.000,0.037,,0,1160537,59814
 signoff-12-release,2475b02,release run (signoff run --release) on signoff-12's build from the main checkout (SIGNOFF PASS 30 passed; lock and record pass),0.050,0.000,0.037,,0,1160537,59814
 backend-22-pclk-spread-skip,75a695f,tree stage with CTS_SPREAD_SKIP_PCLK=1 on signoff-12's placement (trial; pclk skew 0.648 ns on the placement estimate against 0.771 for signoff-12's tree; clk 1.310 unchanged),-0.720,-3.151,-0.056,,,,
+backend-23-scan-groups,6f65c45,detailed place with the scan chains ordered by clock group (685 groups; 683 delay cells of 11153 um2 on the links between groups),-0.161,-1.257,,,,935173,50483

@@ -66,8 +66,8 @@ of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 | Outline | 3:2, die area goal 5.60 to 5.66 mm2 | die 2906.40 x 1946.70 um (5.658 mm2), 58.9% of the core used | signoff-12 |
 | Direct throughput, latency | 33 cycles a sector, at most 8 | 33, 7 (rebuilt sector 11) | signoff-12 (bench) |
 | Function | bench, coverage 90%, mutants | bench, gatesim and equivalence pass; 100% of lines and branches; mutants 96.7%, survivor 16 | signoff-12 |
-| Setup, every mode | no violation | +0.050 ns at slow in func and bist; shift +2.914 ns | signoff-12 |
-| Hold, every corner | no violation | +0.037 ns at fast in func and bist; +0.074 ns at typical, +0.106 ns at slow; shift +0.061 ns | signoff-12 |
+| Setup, every mode | no violation, +0.02 ns margin at slow | +0.050 ns at slow in func and bist; shift +2.914 ns | signoff-12 |
+| Hold, every corner | no violation, +0.05 ns margin at fast | +0.037 ns at fast in func and bist; +0.074 ns at typical, +0.106 ns at slow; shift +0.061 ns | signoff-12 |
 | Slew, load, fanout | Liberty and macro limits | pass, port buffers pass | signoff-12 |
 | Clock insertion delay | at most 3.0 ns | 2.761 ns at slow | signoff-12, `make check-clock` |
 | Clock skew | at most 0.6 ns | clk 1.228 ns at slow, 0.783 ns at typical, 0.592 ns at fast; pclk 0.705 ns at slow (open) | signoff-12, `make check-clock` |
