@@ -53,7 +53,8 @@ foreach file [list $odb_file $sdc_file] {
 read_db $odb_file
 set block [ord::get_db_block]
 
-set libraries [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+# The standard cells from the flow platform's Liberty, as sign-off reads them
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib]
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

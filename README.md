@@ -33,8 +33,20 @@ runs/signoff.csv) so that the lock is compared, also gave **SIGNOFF PASS**
 (30 passed; frozen, rebuilt, levels and faults not applicable).
 Later commits add only the records of that build and these documents.
 
-The design is signed off by the project's sign-off command. One of the
-project's own checks fails and stays open in `signoff/pending`:
+Release 1.0 did not repeat. A second `make signoff NUM_CORES=11 JOBS=11`
+of the same flow, constraints and RTL (a clean clone of `6f65c45`, on a
+second machine of the same kind) ended with SIGNOFF FAIL on slack: hold at
+the fast corner missed by 0.011 ns on two scan inputs (a chain link from
+`u_release.g_fifo[3]` into `u_release.g_fifo[0]`, two clock-gate groups
+with no cell between them), while setup was +0.069 ns and every other check
+passed. That build matched signoff-12 through global routing and parted at
+the detailed route (253 markers against 229). The slack row of
+`signoff/pending` stands until a release build passes with the margins that
+specification section 13.6 derives from this spread (0.05 ns of hold at
+fast, 0.02 ns of setup at slow); `make check-margins` holds a build to them,
+and signoff-12 itself does not meet the hold margin (+0.037 ns).
+
+One of the project's own checks fails and stays open in `signoff/pending`:
 
 - clock skew (`make check-clock`): clk 1.228 ns at slow and 0.783 ns at
   typical against 0.6 ns (0.592 ns at fast passes), pclk 0.705 ns at slow.
@@ -42,10 +54,16 @@ project's own checks fails and stays open in `signoff/pending`:
   spread inside (runs/backend-20-clock-skew-groups.rst); five attempts are
   recorded in the pending row. Insertion (2.761 ns at slow) passes.
 
-A weakness found on the hand-off views: timed in OpenSTA from the views
-(`make views-readback`), the worst func setup path reads -0.140 ns at slow
-where sign-off reads +0.050 ns (runs/signoff-12.rst, doc/integration.rst
-section 9); its cause is not known.
+The hand-off views of signoff-12, timed in OpenSTA (`make views-readback`),
+read -0.140 ns of worst func setup at slow where sign-off reads +0.050 ns.
+The read-back had taken the kit's later standard-cell Liberty (revision
+0.1.4, about 2% slower) where sign-off and the flow read the platform's
+0.1.3, and the views scaled the extracted resistance at slow and fast where
+sign-off scales only capacitance (doc/integration.rst section 9). Both are
+fixed: views written by the present flow from signoff-12's database agree
+with sign-off within 1.8 ps at every corner, and `make views-compare`, which
+`make signoff` runs, fails beyond 10 ps. A chip timed with the 0.1.4 cells
+must keep 0.120 ns on `clk` at slow for this block.
 
 What was not run: the sign-off command's extra DRC decks (the command
 leaves them out of a design of this size); dynamic IR drop; timing models of
