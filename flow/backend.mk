@@ -15,8 +15,9 @@ HANDOFF            := build/handoff
 
 BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_test_clock.tcl \
                         flow/shift_hold.tcl constraints/shift.sdc
-BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_global.tcl flow/route_repair.tcl
-BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route
+BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_global.tcl flow/route_repair.tcl \
+                        flow/antenna_threads.tcl
+BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route flow/antenna_threads.tcl
 BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing flow/finish_names.tcl
 
 .PHONY: cts grt route eco finish views layout-final
@@ -111,7 +112,7 @@ export ECO_ADVANCE_RETAP_ROUND ?= 3
 # (runs/backend-17-mixed-nets-eco.rst).
 ECO_MARKER_RETRIES ?= 0
 
-$(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl $(FLOW_OUT)/dce_flow.sdc
+$(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl flow/finish_names.tcl flow/antenna_threads.tcl $(FLOW_OUT)/dce_flow.sdc
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  ECO_ROUND=$$round ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_extract && \

@@ -121,6 +121,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # One antenna round follows. The few violations after it go to the ECO
 # stage's antenna rounds.
 export DETAILED_ROUTE_END_ITERATION  = 6
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_HOOKS)/antenna_threads.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 

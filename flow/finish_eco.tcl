@@ -25,6 +25,7 @@ set results $::env(RESULTS_DIR)
 # in signoff-12's third round), and those wires then time without their
 # delay. The names are parted here as at the end of the flow.
 source [file join [file dirname [info script]] finish_names.tcl]
+source [file join [file dirname [info script]] antenna_threads.tcl]
 
 # The project's constraints are read again on the built tree, as after the
 # clock tree stage, so that a constraint changed since the route (such as

@@ -69,6 +69,7 @@ puts "route_repair: after the last pass"
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
 # a clock net at 278.9 against 200.
+source [file join [file dirname [info script]] antenna_threads.tcl]
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas
