@@ -14,7 +14,7 @@ BACKEND_FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
 HANDOFF            := build/handoff
 
 BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_test_clock.tcl \
-                        flow/shift_hold.tcl constraints/shift.sdc
+                        flow/clock_tiles.tcl flow/cts_top_tree.tcl flow/cts_tile_balance.tcl flow/shift_hold.tcl constraints/shift.sdc
 BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_global.tcl flow/route_repair.tcl \
                         flow/antenna_threads.tcl
 BACKEND_DRT_HOOKS    := $(FLOW_OUT)/settings-detailed-route flow/antenna_threads.tcl
@@ -47,7 +47,9 @@ $(BACKEND_CTS_ODB): $(PLACED_ODB) $(BACKEND_CTS_HOOKS) $(FLOW_OUT)/dce_flow.sdc
 # antenna repair found no global route (EST-0005).
 # A global route that stops on a trunk net (GRT-0183) puts it on the list
 # of trunk rules dropped (flow/route_layers.tcl) and runs again; the list
-# belongs to one tree and goes with it.
+# belongs to one tree and goes with it. The repair session routes the whole
+# design again and is retried the same way (the build of 04c57b9 stopped
+# there on clknet_3_1_0_u_src_ingress.stage_clk).
 $(BACKEND_GRT_ODB): $(BACKEND_CTS_ODB) $(BACKEND_GRT_HOOKS)
 	$(ORFS) clean_route
 	for attempt in 1 2 3 4 5 6; do \
@@ -56,7 +58,12 @@ $(BACKEND_GRT_ODB): $(BACKEND_CTS_ODB) $(BACKEND_GRT_HOOKS)
 	  after=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
 	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	for attempt in 1 2 3 4 5 6; do \
+	  before=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && break; \
+	  after=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
+	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
+	done
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 # ------------------------------------------------------------ detailed route and fill cells

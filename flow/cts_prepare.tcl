@@ -54,6 +54,7 @@ if {$::env(CTS_GATE_CENTRE)} {
   utl::info FLW 958 "$moved clock gates moved to the centre of their registers"
 }
 if {$::env(CTS_GATE_CLONE)} { source [file join [file dirname [info script]] cts_gate_clone.tcl] }
+if {$::env(CTS_TILE_TREE)} { source [file join [file dirname [info script]] cts_top_tree.tcl] }
 
 # ------------------------------------------------------------ clock wire estimate
 # Clock nets route on Metal4 to TopMetal1 (flow/route_layers.tcl), but the

@@ -21,7 +21,7 @@ proc move_beside {inst x y} {
 }
 
 set moved 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(CTS_TILE_TREE) ? {} : [$block getInsts]}] {
   if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
@@ -294,7 +294,9 @@ set spread_moved 0
 set spread_below 0
 set spread_mixed 0
 set mixed_index 0
-foreach net [$block getNets] {
+# A tile's leaves stay as the builder made them, since a tile is smaller
+# than the spread that the cut was written for.
+foreach net [expr {$::env(CTS_TILE_TREE) ? {} : [$block getNets]}] {
   if {[$net getSigType] ne "CLOCK"} continue
   if {[dict exists $spread_skipped [$net getName]]} continue
   set driver [$net getFirstOutput]
@@ -401,8 +403,13 @@ utl::info FLW 991 "$spread_mixed leaf buffers added below tree nets that drive b
 
 # ------------------------------------------------------------ leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]
-foreach clock_name {clk pclk} {
-  clock_balance::run $clock_name
+if {$::env(CTS_TILE_TREE)} {
+  source [file join [file dirname [info script]] cts_tile_balance.tcl]
+  tile_balance::run
+} else {
+  foreach clock_name {clk pclk} {
+    clock_balance::run $clock_name
+  }
 }
 
 # ------------------------------------------------------------ macro clock advance
@@ -422,7 +429,7 @@ set macro_buffer sg13g2_buf_8
 # buffer delay and wire delay per mm at slow, on the clock estimate
 set buffer_delay 0.15
 set wire_delay 0.25
-set macro_names [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
+set macro_names [expr {$::env(CTS_TILE_TREE) ? {} : [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]}]
 set macro_taps {}
 
 foreach name $macro_names {

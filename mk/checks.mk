@@ -63,7 +63,11 @@ CLOCK_NAMES ?= clk pclk
 CLOCK_SPEF_slow    ?= $(firstword $(wildcard $(CHECKS_SIGNOFF)/parasitics/*slow*.spef))
 CLOCK_SPEF_typical ?= $(firstword $(wildcard $(CHECKS_SIGNOFF)/parasitics/*typ*.spef))
 CLOCK_SPEF_fast    ?= $(firstword $(wildcard $(CHECKS_SIGNOFF)/parasitics/*fast*.spef))
-CLOCK_RUN = CLOCK_ODB=$(CLOCK_ODB) CLOCK_NAMES="$(CLOCK_NAMES)" $(CHECKS_ROUTE) scripts/clock_tree_report.tcl
+# Without a SPEF, CLOCK_PARASITICS=global_route estimates the wires from a
+# global-routed database's routes instead of its placement.
+CLOCK_PARASITICS ?= placement
+CLOCK_RUN = CLOCK_ODB=$(CLOCK_ODB) CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+            $(CHECKS_ROUTE) scripts/clock_tree_report.tcl
 
 check-clock:
 	mkdir -p $(CHECKS_BUILD)/clock

@@ -75,6 +75,10 @@ if {$spef_file ne ""} {
   if {![file isfile $spef_file]} { stop "$spef_file not found" }
   read_spef $spef_file
   set parasitics "extracted ([file tail $spef_file])"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
