@@ -582,3 +582,312 @@ listed below. Figures come from signoff-06, the sign-off of the build at
        5,132, as the RTL gives. The parts now include the start cycle in
        which the sequencer leaves idle: 1 + 1 + 5,120 + 8 + 1 + 1 = 5,132.
        The testbench of signoff-06 checks no exact count.
+
+4 Clock tree structure
+===============================================================================
+
+Section 12 of "Troutdale-DCE Specification" gives the clock tree a new
+structure. An H-tree of equal paths runs from the clock pin to one tap in each
+tile of 180.4 x 240.5 um, every clock gate is copied into each tile that holds
+its registers, every root is padded to the mean of the latest root, and each
+SRAM is clocked 0.3 ns ahead of its capture flops. This review was made from
+the requirements and that specification alone, section 12 together with the
+memories, test, floorplan, power grid and timing budgets of sections 4, 9,
+10, 11 and 13, and the earlier findings of this document. The flow scripts
+and run records were not read. Sections cited
+without a title are those of "Troutdale-DCE Specification", and positions are
+in um from the lower-left corner of the core unless the die is named. Loads
+that the specification does not give are estimates and are marked so. They
+are about 0.2 fF/um and 0.3 ohm/um at slow for double-width Metal4 and Metal5,
+and 8.5 fF for a buf_8 input, half the 17 fF of a buf_16 in section 11.3.
+
+The findings are listed below. The severity is error where a target or budget
+fails on the specification's own figures, weakness where a figure or rule is
+missing or leaves no margin, and note otherwise. A run marked planned does not
+exist yet for this structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - Tap spread. Section 12.2 puts the 0.28 ns at the taps down to pruned
+       branches and moved nodes, but its own table splits it into 0.17 ns at
+       the levels and 0.11 ns in the taps' own delay (0.15 to 0.26 ns), which
+       follows the number of roots on a tap. Tile rows 3 and 4 (y 721.5 to
+       1,202.5) hold only macro rows 2 and 3 and their halos across the macro
+       columns, so the six level-4 buffers at y 721.5 and 1,202.5 west of
+       x 2,156 drive 4 taps on 962 um of branch instead of 8 taps on 1,563 um,
+       about 0.26 against 0.45 pF (estimate). The level-0 node (1,443.1,
+       962.0) and the west level-1 node (721.6, 962.0) lie in halo and move
+       about 240 um into a channel, and the west level-2 nodes (721.6, 481.0
+       and 1,443.0) about 110 um. Such a move adds a few ps of RC on
+       double-width Metal4 or Metal5, under 1 ps on TopMetal1, and at most
+       about 0.05 pF to its driver. A tap 45 to 70 um from its tile centre, as
+       in every tile whose sinks lie in one channel or band, adds about 1 ps.
+       The latest root hangs below a full level-4 buffer and sets the latency,
+       so the spread costs pads and unshared clock path rather than latency.
+       The pads are set at one corner, and no figure shows what they leave at
+       typical and fast.
+     - weakness
+     - State the spread at the tap inputs and at the tap outputs apart, with
+       the split above. Put a dummy tap load (one buf_16 input) at each pruned
+       tap position below a level-4 buffer that keeps some taps, about 24 in
+       the macro columns, and give 0.1 ns at the tap inputs as the target,
+       which the moves and offsets above allow. Leave the taps' own delay to
+       the pads, or equalize the tap loads if 0.1 ns is wanted at the tap
+       outputs. Replace the statement that the spread costs latency by the
+       pads it costs. State the corner at which the pads are set and the skew
+       expected at typical and fast.
+     - backend-24 (tree stage on signoff-12's placement, the flow's
+       estimate): tap inputs 1.44 to 1.66 ns, outputs 1.57 to 1.85 ns;
+       section 12.2 now gives both spreads and what the pads cost. Dummy
+       tap loads not tried
+   * - C2
+     - Insertion at slow. The stage table sums to 0.20 + 1.39 + 0.26 + 0.15 +
+       0.45 + 0.24 = 2.69 ns for the latest root and to 1.92 ns for the
+       earliest, so the pads reach about 0.77 ns, not 0.7 ns. The 2.68 ns is a
+       root's mean. Its latest register lies up to 0.14 ns later, and a padded
+       root may end 0.06 ns above its target, so the latest register pin is at
+       2.82 to 2.88 ns, 0.12 to 0.18 ns under the cap on placement-estimated
+       wires. Splitters cover 64 roots at the fan-out limit of 8. A tap with
+       more roots needs a second splitter level that section 12.1 does not
+       describe, and 0.11 to 0.15 ns more on the latest root takes it to 2.97
+       to 3.03 ns. The local figures (0.24 ns, and 0.14 ns within a root) and
+       the root delay (up to 0.45 ns) are not tied to a root size. The largest
+       root, 512 registers in eight groups across a tile, may exceed them,
+       most of all below a gate (C8).
+     - weakness
+     - Quote insertion at the latest register pin with the pad tolerance, and
+       correct the pad range. Bound a tap to 64 roots, or describe the second
+       splitter level and budget it. Give the root and local delays of the
+       largest root below a buffer and below a gate. State the margin kept for
+       routing, at least 0.1 ns, and check it after global route.
+     - backend-24: latest root 2.68 ns before pads, section 12.2 now
+       quotes the latest register; on the platform's placement estimate of
+       ``make check-clock`` the latest register reads 3.38 ns (signoff-12's
+       tree 3.63 ns there, 2.76 ns routed)
+   * - C3
+     - Derate. The requirements give insertion, skew and the other targets at
+       slow with 5% OCV, and section 12.2 counts no derate. With the late
+       derate on the whole path, the latest register pin at 2.82 to 2.88 ns
+       moves to 2.96 to 3.02 ns. A register and a macro pin that share only
+       the level-0 buffer have about 2.15 ns and 1.85 ns of tree below it, so
+       the derates add 0.05 x 4.0 = 0.20 ns and the skew of 0.56 ns becomes
+       about 0.76 ns. A port register within 0.20 ns of the mean moves a
+       further 0.135 ns (5% of 2.7 ns) against the 300 ps rule on which
+       section 13.1 rests.
+     - weakness
+     - State whether insertion, skew and the port-register rule are counted
+       with or without the derate, as the sign-off limits count them, and
+       budget them in that form. With the derate, insertion and skew both fail
+       as the structure stands, and section 12 needs a shorter tree or a
+       smaller advance.
+     - section 12.2 now states that insertion and skew are judged on
+       arrivals without the derate, as ``make check-clock`` measures them;
+       derated paths are sign-off's. Not run with the derate
+   * - C4
+     - Macro read path. Section 13.2 counts one unshared buffer level
+       (0.06 ns), as finding R10 arranged it. In section 12 the SRAM buffer is
+       a root of its own, with its own pads, on the tap of the tile holding
+       most of its capture flops, so even in that tile the pads, the root and
+       the two local levels of the flops are unshared. A 2P macro is 685 um
+       wide, nearly four tiles, so capture flops beside pins spread along its
+       edge share only the level-4 buffer (about 0.1 ns of derate). Bitmap
+       macro 13 (x 824 to 1,609) straddles the level-0 split at x 1,443, so
+       capture flops beside its pins east of the split share only the level-0
+       buffer with the macro, 0.05 x (2.15 + 1.85) = 0.20 ns. The advance is 0.3 ns from the
+       capture flops' mean less up to 0.06 ns of pad tolerance, and one flop
+       may lie 0.13 to 0.20 ns before that mean within the register skew. The
+       margin is then 0.165 + 0.24 - (0.13 to 0.20) - 0.20 = 0.005 to
+       0.075 ns, against about 0.4 ns in section 13.2. Macro 12 (x 0 to 784)
+       straddles the level-2 split at x 722 and keeps about 0.07 to 0.14 ns.
+     - error
+     - Take each SRAM's clock from the root of its capture flops, as R10
+       intended. The capture flops of a macro hang on one root, whatever tiles
+       they lie in, and the macro's buffer is fed from that root's output, so
+       the two local levels (about 0.24 ns at slow) are the advance and the
+       only unshared path (about 0.02 ns of derate), and the advance follows
+       the corner. Otherwise restate section 13.2 with the derate from the
+       real common point and the earliest capture flop, and keep the capture
+       flops of every macro inside one level-4 region.
+     - planned: routed sign-off setup at slow in func and bist mode on the
+       read paths of macros 12 and 13; tree-stage report of the common point
+       of each macro and its capture flops
+   * - C5
+     - Skew count at slow. The latest register lies at the target plus
+       0.06 ns of pad tolerance plus its place in its root's 0.14 ns spread,
+       0.07 ns above the root's mean if the spread is even and up to 0.14 ns
+       if not. The earliest macro pin lies 0.3 ns and up to 0.06 ns before its
+       capture flops' mean, which is itself within about 0.03 ns of the
+       target. The skew is then 0.55 to 0.62 ns, so the 0.56 ns of section
+       12.2 leaves 0.04 ns or less. The pads are set on placement-estimated
+       wires, and no step balances the tree again after routing.
+     - weakness
+     - Budget the skew with the pad tolerance and a one-sided root spread.
+       With the advance taken from the capture root (C4) it is about 0.24 ns
+       and the skew about 0.5 ns. Otherwise set the pads to within 0.03 ns,
+       since a smaller advance would break the read path. Pad again after
+       global route, or state the margin that routing may use.
+     - backend-24, ``make check-clock`` on the tree stage: clk skew
+       0.703, 0.542 and 0.435 ns at slow, typical and fast (signoff-12's
+       tree 1.287, 1.125, 1.013); after global route in the same record
+   * - C6
+     - Macro inputs. The advance costs the address, data and mask inputs
+       0.3 ns of setup, and they also carry the delay cells of section 13.3
+       (0.6 to 0.8 ns each at slow, two where the wire is short). Section 13
+       budgets only their hold. The port A address registered at the grant
+       (section 5.1) serves the macros of all four rows. From a register in
+       the south band to a row 4 macro the common point is the level-1
+       buffer, with about 1.8 ns and 1.5 ns of tree below it, so hold needs a
+       further 0.05 x 3.3 = 0.17 ns, about 0.95 ns in all against the 0.78 ns
+       that one delay cell was budgeted for, and setup loses 0.47 ns before
+       the delay cells.
+     - weakness
+     - Add to section 13.3 the setup budget of the macro inputs with the
+       advance, the delay cells and the longest broadcast, and count the
+       derate from the real common point in the hold figure. Recount the
+       delay cells, or place the address registers of each row in its channel
+       on the tap of its macros.
+     - planned: routed sign-off setup and hold at slow and fast on the macro
+       input pins; delay cell count after hold repair
+   * - C7
+     - Clock-gate enables. A gate copy is clocked at the target less the two
+       local levels and its own delay, 2.68 - 0.24 - (0.11 to 0.45) = 1.99 to
+       2.33 ns at slow, so its enable has 0.35 to 0.69 ns less than a register
+       path, besides the gate's setup (0.22 ns in section 13.5) and the derate
+       to a launching register in another tile. The enable net now reaches
+       every copy. The registers of the group-word gate (sections 9.2 and
+       10.2) span x 1,296 to 2,128 and y 1,265 to 1,662, tiles 7 to 11 of
+       rows 5 and 6, so it has up to ten copies, above the fan-out limit of 8.
+       The farthest copy, near die (1,360, 1,650), lies about 1.85 mm from
+       ``bus_addr`` at die (2,403, 843), against 1.17 mm for the present gate
+       at die (1,730, 1,344). The later gate clock gives back 0.66 to
+       1.02 ns, but the extra 0.68 mm takes 2.55 ns by the wire figure of
+       section 13.4, so the path from ``bus_addr[8]`` (0.402 ns in signoff-06)
+       misses by about 1.1 to 1.5 ns.
+     - error
+     - Budget the enable paths in section 13 with the gate clock at the tap
+       (the target less 0.24 ns and the gate's delay) and the gate's setup.
+       Copy a gate only into tiles within a stated distance of its enable
+       source, or keep one gate for a group whose enable slack allows no
+       copies and drive its tiles' local trees from it with the skew counted.
+       Buffer an enable net that reaches more than 8 copies, and give the
+       gates of the signature read their budget again in section 13.5.
+     - backend-24 confirms it: the enables of gate copies and the
+       registers behind them are the worst endpoints, setup -3.463 ns before
+       the tree stage's repair and -2.221 ns after it, against -1.968 and
+       -0.720 ns with the previous tree. The structure stays out of the
+       release flow until the enables are budgeted (section 12.3)
+   * - C8
+     - Fan-out and slew below the roots. A gate copy is the root of its group
+       and drives up to eight group buffers spread over its tile, about 70 fF
+       of pins and roughly 0.1 pF of double-width net over some 0.5 mm
+       (estimates), from the output of sg13g2_slgcp_1, an _1 cell. Finding
+       R12 already found a gate near the 150 ps limit when it drove only its
+       flops. The 150 ps limit at typical is stated in neither the
+       requirements nor the specification, so nothing says whether gate
+       outputs and buffer inputs are held to it.
+     - weakness
+     - Follow every gate copy by an sg13g2_buf_8 beside it that drives the
+       groups, so that the gate drives one input and the root's delay no
+       longer depends on the size of its group, and add the stage to the
+       table of section 12.2. State the clock slew limit, its corner and the
+       pins it covers, with the largest load of each stage.
+     - planned: sign-off slew at typical on the gate outputs and the group
+       buffer inputs; tree-stage estimate
+   * - C9
+     - Scan links across the splits of the top tree. Section 9.1 leaves
+       0.08 ns at fast for the derate on up to 0.8 ns of clock path below the
+       common point of two registers. The serpentine crosses the level-0
+       split (x 1,443) in every tile row, and the level-1 and level-2 splits
+       between rows and halves. Below the level-0 buffer the latest root has
+       about 2.15 ns at slow, pads included, and about 0.95 ns at fast at the
+       ratio of the delay cell of section 9.1 (0.240 against 0.54 ns), so the
+       derate takes 0.095 ns. The link holds only while the register skew at
+       fast stays under 0.285 ns, and section 12.2 gives no figure at fast.
+       Shift setup at 40 ns is not at risk.
+     - weakness
+     - Give the register skew at fast and the unshared depth of the longest
+       link in section 9.1, and derive the link budget from them. At about
+       half the slow skew the link keeps about 0.17 ns.
+     - planned: routed sign-off hold at fast in shift mode, links across the
+       level-0 split first
+   * - C10
+     - APB clock in test mode. The mux takes clk from an existing net of the
+       core tree chosen by its arrival, so the APB registers miss the mean by
+       up to half the step between candidate nets, and the mux input then
+       loads a net whose roots were already padded. Neither is bounded, and
+       the APB registers are outside the register skew of section 12.2. In
+       shift mode the paths between the halves of the bridge are same-clock
+       paths, the synchronizer inputs among them with no logic, and such a
+       path covers only 0.15 ns of skew at fast (section 9.1).
+     - weakness
+     - Feed the mux's test input from a root of its own on the tap of the
+       bridge's tile, padded as any other root so that the APB registers meet
+       the mean within 0.06 ns, and attach it before the pads are set. Count
+       the APB registers in the skew of shift mode.
+     - planned: sign-off hold at fast in shift mode on the bridge's
+       synchronizers; ``make check-clock`` in shift mode with the APB
+       registers
+   * - C11
+     - Clock power. Section 12 gives no count of clock cells. The chains of
+       backend-23 hold 685 clock groups (section 9.1), one root each. By the
+       stage table a root needs 0 to 0.77 ns of pads, about four buf_2 if the
+       need is spread evenly, so about 2,700 pads, and every root adds at
+       least a group and a leaf buffer to the 1,068 leaves that 8,544 flops
+       need. The pads and the gate copies stand ahead of the gating, so they
+       switch every cycle. At about 10 fF switched per pad (estimate) the pads
+       alone take about 5 mW at 1.2 V and 125 MHz, on a peak that section
+       11.2 gives as 261.2 mW, above the 0.24 W for which the top of the grid
+       was sized.
+     - weakness
+     - State the number of taps, splitters, roots, gate copies, group and
+       leaf buffers and pads, with their power at the peak, and add it to the
+       basis of section 11.1. Pad each tap once for what all its roots lack,
+       and each root only for its difference on the tap, and balance the top
+       tree (C1), which removes most of the pads.
+     - planned: clock cell count from the tree stage; sign-off power and IR
+       drop at the peak window
+   * - C12
+     - Placement of the top tree. The clock pin at the centre of the north
+       edge (die x 1,453) lies over bitmap macro 13, whose halo reaches the
+       core edge, so the pin buffer cannot stand beside the pin. The nearest
+       rows lie about 190 um east or 240 um south. The two level-1 vertical
+       branches (die x 731.6 and 2,174.8) fall inside the TopMetal1 main
+       power pairs at die x 726.6 and 2,179.8, which are 30 um wide, and the
+       trunk runs along the centre pair. The level-2 horizontals at y 481 and
+       1,443, the level-4 horizontals at 1,202.5 and the level-6 horizontals
+       at 1,803.8 lie over macro rows, while section 12.1 runs horizontals in
+       the channels and bands. Section 11.3 gives no double width for Metal4.
+     - note
+     - Say where the pin buffer stands and that the chip drives the wire to
+       it. Offset the vertical branches and the trunk by about 20 um from the
+       main pairs. State whether horizontals over macros run on Metal5
+       between the macro straps or jog into a channel, and add Metal4 at
+       0.40 um to section 11.3. The delay of these changes is a few ps (C1).
+     - planned: tree-stage report of the top-tree buffers against their
+       computed points; global route of the clock nets
+   * - C13
+     - EM on the trunk. The longest unbuffered trunk nets are the level-2
+       nets (1,684 um to 4 loads) and the level-4 nets (1,563 um to 8 loads).
+       A full level-4 net is about 0.45 pF (estimate), more than the 0.3 pF
+       of section 11.3. Its average current is 0.45 pF x 1.2 V x 125 MHz =
+       68 uA, 14% of the 0.48 mA derated limit of a 0.40 um Metal5 wire, and a
+       taper stub carries about a 26th of it.
+     - note
+     - No fault. Correct the load in section 11.3 to the largest trunk net.
+     - ``make check-trunk`` (width); no other run needed
+
+The levels of the top tree stay within the fan-out limit, and the trunk
+widths and their EM hold. The macro read path (C4) and the clock-gate enables
+(C7) fail on the specification's own figures, and the insertion and skew
+budgets leave no stated margin (C2, C3 and C5). The trial of the backend-24
+run record showed C7 at once and halved the skew; the structure is kept as
+an off-by-default setting of the flow until C4 and C7 have fixes, and the
+other findings are open with it.

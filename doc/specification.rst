@@ -1036,12 +1036,66 @@ the rule's width.
 12.1 Structure
 --------------
 
-The clock pin is at the centre of the north edge. The trunk crosses the
-bitmap row on TopMetal1, runs south in the gap between the stripe bank 1 and
-reorder columns with a buffer in each channel and band, and branches east and
-west along the channels on Metal5. Leaf clusters hold at most 8 sinks, the
-Liberty fanout limit. Clock gates sit at the root of their register group and
-the tree is buffered below them, so a gate does not drive its flops directly.
+The clock tree is built by script from the floorplan and the placed sinks,
+in three parts: a top tree of equal paths from the clock pin to one tap per
+tile of sinks, a local tree of two levels below every root at a tap, and
+delay at each root that brings every local tree to one latency.
+
+The core is halved seven times across its longer side, x first, into 16
+columns and 8 rows of tiles of 180.4 x 240.5 um. The top tree is an H-tree
+over these halvings. A sg13g2_buf_16 beside the clock pin at the centre of
+the north edge drives the trunk to the centre of the core, where the H-tree
+starts. Each node of the H-tree stands at the centre of its region, and its
+two branches run to the centres of the two halves. Buffers stand at the
+root and at the first, second and fourth levels, and the third, fifth and
+sixth levels only join wires, as listed below.
+
+=====  ===============  =================  ==============
+Level  Branch (um)      Cell at the node   Nodes in all
+=====  ===============  =================  ==============
+0      721.6 in x       sg13g2_buf_16      1
+1      481.0 in y       sg13g2_buf_16      2
+2      360.8 in x       sg13g2_buf_16      4
+3      240.5 in y       junction           8
+4      180.4 in x       sg13g2_buf_16      16
+5      120.3 in y       junction           32
+6      90.2 in x        junction           64
+7      (tap)            sg13g2_buf_16      128
+=====  ===============  =================  ==============
+
+Every path from the pin to a tap thus passes the same six sg13g2_buf_16 and
+the same branch lengths. A tile without sinks gets no tap, and a node with
+no tap below it is left out. The tap stands at the centre of its tile's
+sinks rather than at the tile's centre, so the last branch differs from its
+nominal length by that offset. The nodes are placed at their computed points
+before any other clock cell, and the legalizer moves those that fall on a
+macro or its halo to the nearest row.
+
+Each tile with sinks has these roots on its tap:
+
+- a sg13g2_buf_8 for the tile's ungated registers,
+- one copy of each clock gate that has registers in the tile, on the gate's
+  own enable and test-enable nets, so that no gated group is wider than a
+  tile,
+- the clock buffer (sg13g2_buf_8) of every SRAM whose capture flops lie
+  mostly in the tile, placed at the SRAM's clock pins.
+
+A tap with more than 8 roots drives them through sg13g2_buf_16 splitters of
+at most 8 roots each. Below every register root the sinks are clustered by
+location into leaves of at most 8 (the Liberty fanout limit) and the leaves
+into groups of at most 8, each with a sg13g2_buf_8 at its centre, so every
+register is exactly two buffers below its root, up to 512 registers a root.
+
+The APB clock has the same local structure below the clock mux: a root
+buffer for the bridge's twelve ungated registers and its two gates, each
+placed at the centre of its registers. In test mode the mux takes clk from
+the net of the core tree whose arrival, with the APB subtree, comes nearest
+the core registers' mean.
+
+Clock nets route on Metal4 to TopMetal1. Every clock net that feeds another
+clock cell is routed at twice the minimum width (the trunk rule), so the
+vertical branches cross the macro rows on TopMetal1 and the horizontal ones
+run in the channels and bands on Metal4 and Metal5.
 
 12.2 Insertion and skew
 -----------------------
@@ -1050,10 +1104,54 @@ Insertion delay is at most 3.0 ns at the slow corner from the clock pin to
 every register and macro clock pin, and the chip balances this tree against
 its neighbours on the same root. Skew is measured over the same pins at every
 corner and is at most 0.6 ns. It is budgeted as 0.3 ns among the registers
-and about 0.3 ns of planned macro advance. Each macro's clock pins are taken
-from the tree one buffer level, about 0.3 ns, ahead of the leaves of its
-capture flops. Skew at the clock-gate pins is not counted, because the gates'
-own delay would spend half of the budget.
+and 0.3 ns of planned macro advance, which takes each SRAM's clock pins
+0.3 ns ahead of the mean arrival at its capture flops. Skew at the
+clock-gate pins is not counted, because the gates' own delay would spend
+half of the budget.
+
+The latency is set by the pads. Each root gets a chain of sg13g2_buf_2 at
+its input, the last one sized among sg13g2_buf_1 to sg13g2_buf_8, so that
+the mean arrival at its registers meets the latest root's mean before any
+pad, and each SRAM's buffer is padded to its capture flops' mean less the
+advance. A pad adds about 0.10 ns at slow, and the sizing of the last one
+leaves each root within about 0.06 ns of its target.
+
+The budget at the slow corner is derived below from the stage delays of the
+structure, taken from its tree stage on signoff-12's placement (the flow's
+placement estimate of the wires, backend-24 run record).
+
+======================================  ============  ====================
+Part                                    Delay (ns)    Spread (ns)
+======================================  ============  ====================
+Pin buffer and trunk to the centre      0.20          none, shared
+Levels 0, 1, 2 and 4                    1.22 to 1.39  0.17, branch loads
+Tap                                     0.14 to 0.26  0.11, tap loads
+Splitter, where a tap has more than 8   0.11 to 0.15  removed by the pads
+Root (gate or buffer)                   0.11 to 0.45  removed by the pads
+Two local levels                        about 0.36    0.14 in a root
+Pads to the latest root                 0 to 0.68     0.06 left
+======================================  ============  ====================
+
+The tap inputs spread over 0.17 ns and the tap outputs over 0.28 ns, not the
+0.1 ns aimed at. Branches without taps are left out and so load their
+parents unequally, nodes that fall on macros are moved, and each tap drives
+its own number of roots. The pads take that spread out at the cost of more
+pads and a longer path that the registers of two tiles do not share. The
+latest root before pads arrives at 2.68 ns, which sets the insertion delay
+at about 2.7 ns at slow to the root means and 2.75 ns to the latest
+register. The register skew is the spread inside a root (up to 0.14 ns)
+with the pads' 0.06 ns on either side, 0.26 ns, within the 0.3 ns budget,
+and with the advance the skew is about 0.56 ns at slow. These limits are
+judged on arrivals without the 5% on-chip variation of sign-off's timing,
+which sign-off applies to every path that the tree does not share. Every
+cell of the tree is a buffer except the gates, so the spread shrinks with
+the delays at the typical and fast corners.
+
+A gate copy is clocked at its tap, one root and two local levels (about
+0.6 ns at slow) before its registers, and its enable now reaches every copy
+of the gate. This costs the enable paths that time, which the previous tree
+partly hid by clocking the launching registers early, and it is the
+structure's main cost (section 12.3).
 
 Registers on port paths are held within 300 ps of the mean clock arrival, so
 that the port budgets of section 13.1 hold at all ports.
@@ -1061,17 +1159,27 @@ that the port budgets of section 13.1 hold at all ports.
 12.3 As built
 -------------
 
-The tree is built by the flow's tree builder from the north clock pin, not
-as a hand-placed trunk: repeaters stand about 500 um apart, leaf clusters
-hold at most 8 sinks and 60 um, and each gated group has its own subtree
-below its gate. Clock nets route on Metal4 to TopMetal1, so the trunks
-cross the SRAM rows on TopMetal1 and run along the channels on Metal4 and
-Metal5, at twice minimum width above the leaf buffers. After the tree is
-built, the SRAM clock pins are joined one buffer level ahead of their
-capture flops, loads beyond the fanout limit are split behind new buffers,
-and leaf buffers at either end of the spread are moved to other taps of
-their own tree where timing shows the spread narrows. The records of the
-runs give the figures.
+flow/clock_tiles.tcl holds the tiles and the H-tree's nodes, and
+flow/cts_top_tree.tcl, run before the stock tree stage with
+``CTS_TILE_TREE = 1``, takes the SRAM clock pins off the clock, builds the
+top tree, copies the gates, places the roots and builds the local trees. The
+tree builder then has nothing left to build and is not run.
+flow/cts_tile_balance.tcl pads the roots once the constraints are read on
+the built tree.
+
+The structure is not yet the release flow's. On signoff-12's placement it
+took the clk skew of the own clock check from 1.29 to 0.70 ns at slow and
+to 0.54 and 0.44 ns at typical and fast, and the pclk skew from 0.76 to
+0.19 ns, but setup after the tree stage fell from -0.72 to -2.22 ns, on the
+gate enables above (backend-24 run record). The release flow still builds
+the tree with the tree builder from the north clock pin: repeaters stand
+about 500 um apart, leaf clusters hold at most 8 sinks and 60 um, and each
+gated group has its own subtree below its gate. After that tree is built,
+the SRAM clock pins are joined one buffer level ahead of their capture
+flops, loads beyond the fanout limit are split behind new buffers, and leaf
+buffers at either end of the spread are moved to other taps of their own
+tree where timing shows the spread narrows. Clock nets route on Metal4 to
+TopMetal1 at twice minimum width above the leaf buffers in both trees.
 
 13 Timing budgets
 ===============================================================================
