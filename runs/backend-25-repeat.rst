@@ -71,6 +71,16 @@ keeps its thread count. The second machine's build matched signoff-12's
 figures through the repair, so its parting may lie in the same round (its
 logs are not here), and it showed at the detailed route.
 
+The detailed route was then run again on this machine at 11 threads from
+signoff-12's own repaired global route (its ``5_1_grt.odb`` copied in,
+``make route``, 01:18 to 02:40 UTC). Its markers fell exactly as
+signoff-12's did (59,784, 17,695, 16,520, 1,371, 360, 233 and 168 over the
+first pass and its six repair passes, then 4,266 to 229 after the antenna
+round), and its ``5_2_route`` DEF is identical to signoff-12's
+(``12587eaf048d29c35aeb``). The detailed router and its one antenna round
+repeat on one machine at a fixed thread count; the global route repair's
+antenna rounds did not.
+
 Not yet run: a repeat of the global route repair with the antenna repair on
-one thread, which would show that the stage now repeats; the signoff-13
-build was started before the fix.
+one thread, which would show that the stage now repeats, and a detailed
+route of the same input on a second machine.
