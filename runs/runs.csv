@@ -83,3 +83,7 @@ signoff-12,a7afb76,sign-off run within make signoff (SIGNOFF PASS 28 passed),0.0
 signoff-12-release,2475b02,release run (signoff run --release) on signoff-12's build from the main checkout (SIGNOFF PASS 30 passed; lock and record pass),0.050,0.000,0.037,,0,1160537,59814
 backend-22-pclk-spread-skip,75a695f,tree stage with CTS_SPREAD_SKIP_PCLK=1 on signoff-12's placement (trial; pclk skew 0.648 ns on the placement estimate against 0.771 for signoff-12's tree; clk 1.310 unchanged),-0.720,-3.151,-0.056,,,,
 backend-23-scan-groups,6f65c45,detailed place with the scan chains ordered by clock group (685 groups; 683 delay cells of 11153 um2 on the links between groups),-0.161,-1.257,,,,935173,50483
+backend-25-repeat-place,a7afb76,placement to unrepaired global route run again from signoff-12's floorplan on this machine at 11 threads (DEF identical to signoff-12's at every stage; the global route repair's second antenna round parted: 26 against 27 violations),-0.281,-3.635,-0.326,,,,
+backend-25-repeat-route,a7afb76,detailed route run again from signoff-12's repaired global route at 11 threads (markers and DEF identical to signoff-12's),,,,,229,,
+signoff-13-stopped,04c57b9,make signoff from an empty build; tree stage -0.588 ns; the global route repair's full reroute stopped on GRT-0183 (clknet_3_1_0_u_src_ingress.stage_clk) with no retry,-0.588,-2.765,0.003,,,,
+backend-24-clock-tiles,a2e7328,tree stage with CTS_TILE_TREE=1 on signoff-12's placement (trial; check-clock on placement estimate: clk skew 0.703/0.542/0.435 ns against 1.287/1.125/1.013 for signoff-12's tree; pclk 0.187 against 0.755; setup lost on gate enables),-2.221,-29.107,-0.049,,,,
