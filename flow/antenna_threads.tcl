@@ -6,7 +6,10 @@
 # route repair on one machine at 11 threads, from identical databases,
 # parted in its second round (26 against 27 violations found), and the
 # difference carried into every later stage (runs/backend-25-repeat.rst). It
-# runs on one thread here, and the rest of the session keeps its count.
+# runs on one thread here, and the rest of the session keeps its count. Used
+# in the detailed route and the ECO, where the router follows; the global
+# route repair sets one thread for good instead, since setting the count
+# back there lost its global routes (EST-0005).
 if {[info commands ::repair_antennas_parallel] eq ""} {
   rename ::repair_antennas ::repair_antennas_parallel
   proc ::repair_antennas {args} {

@@ -69,7 +69,11 @@ puts "route_repair: after the last pass"
 # A margin of 20% on the ratio: in signoff-01 the router's own three rounds
 # after detailed routing, each a full reroute of about 18 minutes, still left
 # a clock net at 278.9 against 200.
-source [file join [file dirname [info script]] antenna_threads.tcl]
+# The antenna repair checks nets in parallel and then did not repeat
+# (runs/backend-25-repeat.rst), so it runs on one thread, and the rest of
+# this session with it. Setting the count back after it lost the global
+# routes here (EST-0005 at the estimate below).
+set_thread_count 1
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas
