@@ -8,8 +8,7 @@
 # difference carried into every later stage (runs/backend-25-repeat.rst). It
 # runs on one thread here, and the rest of the session keeps its count. Used
 # in the detailed route and the ECO, where the router follows; the global
-# route repair sets one thread for good instead, since setting the count
-# back there lost its global routes (EST-0005).
+# route repair sets one thread for the rest of its session instead.
 if {[info commands ::repair_antennas_parallel] eq ""} {
   rename ::repair_antennas ::repair_antennas_parallel
   proc ::repair_antennas {args} {

@@ -71,18 +71,24 @@ puts "route_repair: after the last pass"
 # a clock net at 278.9 against 200.
 # The antenna repair checks nets in parallel and then did not repeat
 # (runs/backend-25-repeat.rst), so it runs on one thread, and the rest of
-# this session with it. Setting the count back after it lost the global
-# routes here (EST-0005 at the estimate below).
+# this session with it.
 set_thread_count 1
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# When the repair's last round opens with no violation left, the router
+# keeps no routes in memory and the estimate stops (EST-0005, seen on the
+# tile tree trial with and without the thread setting). The routes are in
+# the database all the same, so only the closing report is lost.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  utl::warn FLW 936 "route_repair: no closing timing report ($message)"
+} else {
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
