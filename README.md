@@ -19,7 +19,13 @@ row), the two bitmap macros at the north edge and the east spine with the
 APB, register, BIST and host logic.
 
 
-## Status: release 1.0
+## Status: release 1.0, release 1.1 in progress
+
+Release 1.0 can be built again from its own commit: `git checkout a7afb76`
+(tagged `v1.0`) in a clean clone, link `build/` to an empty folder, and run
+`make signoff NUM_CORES=11 JOBS=11`. Later commits change the flow, so the
+main branch does not rebuild release 1.0.
+
 
 Release 1.0 is commit `a7afb76`, built as signoff-12 (runs/signoff-12.rst):
 `make signoff NUM_CORES=11 JOBS=11` in a clean clone of that commit, from
@@ -91,9 +97,9 @@ of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 | Clock skew | at most 0.6 ns | clk 1.228 ns at slow, 0.783 ns at typical, 0.592 ns at fast; pclk 0.705 ns at slow (open) | signoff-12, `make check-clock` |
 | Clock pin slew, port skew | 150 ps at typical; 0.5 ns | 107.3 ps; 0.499 ns | signoff-12 |
 | Power | reported | 261.6 mW at the peak workload (macros 184.5 mW) | signoff-12 |
-| Static IR drop | 1.6% at the peak | 1.233% (14.8 mV on VDD, 14.7 mV on VSS) | signoff-12 |
-| IR at 1.25 x peak | 2% | 1.542% on VDD, 1.533% on VSS | signoff-12, `make views` |
-| EM at 1.25 x peak | 60% of the LEF DC limit | Metal5 0.767, Metal1 0.641 of that limit; every trunk at its width | signoff-12, `make check-em`, `make check-trunk` |
+| Static IR drop | 1.6% at the peak | 1.233% (14.8 mV on VDD, 14.7 mV on VSS), an estimate: the macros' power is the kit's typical figure | signoff-12 |
+| IR at 1.25 x peak | 2% | 1.542% on VDD, 1.533% on VSS (estimate, as above) | signoff-12, `make views` |
+| EM at 1.25 x peak | 60% of the LEF DC limit | Metal5 0.767, Metal1 0.641 of that limit (estimate, as above); every trunk at its width | signoff-12, `make check-em`, `make check-trunk` |
 | Routing, DRC, LVS | clean | no marker, no DRC marker (590 rules), LVS clean | signoff-12 |
 | Antenna | no net over the rule | 0 | signoff-12 |
 | Scan | 8 chains within one flop | 8 chains of 1,068, shifted on the final netlist with no wrong bit | signoff-12, `make check-scan` |
@@ -108,7 +114,8 @@ of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` makes the last repairs on the routed database on extracted parasitics |
 | `make views` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/dce.toml --record`, the own checks and the hand-off views |
-| `make check-scan check-four-state check-clock check-em check-trunk` | the own checks on the final database |
+| `make check-scan check-four-state check-clock check-em check-trunk check-margins` | the own checks on the final database; `check-margins` holds sign-off's worst hold and setup to the margins of specification section 13.6 |
+| `make views-readback views-compare` | the hand-off views read back, and timed in OpenSTA against the sign-off run within 10 ps a corner |
 
 The tools needed are those installed on the build machine: the `signoff`
 command (the project's sign-off; only its SIGNOFF PASS counts), OpenROAD and
