@@ -78,17 +78,19 @@ check_placement -verbose
 check_antennas
 
 # When the repair's last round opens with no violation left, the router
-# keeps no routes in memory and the estimate stops (EST-0005, seen on the
-# tile tree trial with and without the thread setting). The routes are in
-# the database all the same, so only the closing report is lost.
+# is left without routes (EST-0005 at the estimate, seen on the tile tree
+# trial with and without the thread setting), and a database written then
+# holds none either. The design is routed again before it is written.
 if {[catch {estimate_parasitics -global_routing} message]} {
-  utl::warn FLW 936 "route_repair: no closing timing report ($message)"
-} else {
-  report_worst_slack -max -digits 3
-  report_tns -digits 3
-  report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::warn FLW 936 "route_repair: no global routes after the antenna repair ($message), routing again"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  check_antennas
+  estimate_parasitics -global_routing
 }
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
