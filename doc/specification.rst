@@ -1167,11 +1167,14 @@ tree builder then has nothing left to build and is not run.
 flow/cts_tile_balance.tcl pads the roots once the constraints are read on
 the built tree.
 
-The structure is not yet the release flow's. On signoff-12's placement it
-took the clk skew of the own clock check from 1.29 to 0.70 ns at slow and
-to 0.54 and 0.44 ns at typical and fast, and the pclk skew from 0.76 to
-0.19 ns, but setup after the tree stage fell from -0.72 to -2.22 ns, on the
-gate enables above (backend-24 run record). The release flow still builds
+The structure is not yet the release flow's. On signoff-12's placement,
+timed on its global routes, it took the clk skew of the own clock check
+from 0.99 to 0.59 ns at slow, 0.63 to 0.38 ns at typical and 0.45 to
+0.26 ns at fast, and the pclk skew from 0.69 to 0.22 ns at slow, with the
+latest register at 2.48 ns. Setup on the same routes fell from -0.28 to
+-0.43 ns (-2.22 against -0.72 ns after the tree stage), on the gate enables
+above, and the 0.007 ns left at slow is no margin (backend-24 run
+record). The release flow still builds
 the tree with the tree builder from the north clock pin: repeaters stand
 about 500 um apart, leaf clusters hold at most 8 sinks and 60 um, and each
 gated group has its own subtree below its gate. After that tree is built,

@@ -89,7 +89,42 @@ a chain of 33 ``rebuffer`` cells.
 Global route
 ------------
 
-(to follow)
+``make grt`` on that tree stage (4 threads, the flow of ``60e26a1``): the
+repair took setup from -2.953 ns on the first global route to -0.446 ns
+before its fourth pass. Its antenna repair then opened its last round with
+no violation left, the router was left without routes (EST-0005 at the
+closing estimate) and the database was written without them; the flow now
+routes again in that case. The same design was routed again from that
+database in a session of its own (``global_route`` with the stage's
+settings): setup -0.433 ns (TNS -8.54 ns), hold -0.086 ns on the global
+routes, against -0.281 ns and -0.326 ns for signoff-12's tree at the same
+stage. ``make check-clock`` with ``CLOCK_PARASITICS=global_route`` on it:
+
+=======  ================  =========================  =========================
+Corner   Clock             signoff-12 tree            tile tree
+=======  ================  =========================  =========================
+slow     clk skew          0.992 (fail)               0.593
+slow     clk registers     1.700 to 2.501             2.058 to 2.483
+slow     clk SRAM pins     1.509 to 2.350             1.890 to 2.127
+slow     pclk skew         0.686 (fail)               0.220
+typical  clk skew          0.627 (fail)               0.378
+typical  pclk skew         0.447                      0.133
+fast     clk skew          0.451                      0.255
+fast     pclk skew         0.298                      0.093
+=======  ================  =========================  =========================
+
+On the global routes the tile tree passes the skew limit at every corner for
+both clocks, with the latest register at 2.483 ns at slow against the 3.0 ns
+limit. The margin at slow is 0.007 ns: the registers spread over 0.425 ns,
+over the 0.3 ns budget, because the pads were set on the placement estimate,
+and the earliest SRAM pins stand 0.17 ns before the earliest register. The
+change from the tree stage to the global route per tile was not tabulated.
+
+Before a full build the structure needs margin at slow (pads set on the
+global routes, or the spread inside the latest roots narrowed) and setup
+within about 0.1 ns of the release flow's at this stage (-0.069 ns in the
+signoff-13 build against -0.433 ns here), which the enables of the gate
+copies still cost.
 
 Not run: detailed routing and sign-off of the tile tree; the trial used
 signoff-12's placement, whose scan chains are not ordered by tile.
