@@ -81,6 +81,13 @@ round), and its ``5_2_route`` DEF is identical to signoff-12's
 repeat on one machine at a fixed thread count; the global route repair's
 antenna rounds did not.
 
-Not yet run: a repeat of the global route repair with the antenna repair on
-one thread, which would show that the stage now repeats, and a detailed
-route of the same input on a second machine.
+The global route repair of the present flow (``route_repair.tcl`` of
+``60e26a1``, its antenna repair on one thread) was then run twice side by
+side from signoff-12's unrepaired global route, at 2 threads each (04:25 to
+05:00 UTC). Both runs found 574, 232, 27, 19, 10 and 8 antenna violations
+in turn, as signoff-12 had, and both wrote a database whose DEF is identical
+to signoff-12's repaired global route (``63822d98a2df92b1cf88``), while the
+11-thread repeat with the parallel check had found 26 in the second round.
+
+Not run: a repeat across machines, and a whole build repeated with the
+pinned antenna repair.
