@@ -52,6 +52,32 @@ specification section 13.6 derives from this spread (0.05 ns of hold at
 fast, 0.02 ns of setup at slow); `make check-margins` holds a build to them,
 and signoff-12 itself does not meet the hold margin (+0.037 ns).
 
+Work toward release 1.1 on the main branch, not yet in a passing build:
+
+- Repeatability. A repeat of signoff-12's flow from its own databases on
+  this machine matched it in content through the unrepaired global route
+  and parted in the global route repair's antenna rounds, whose check runs
+  in parallel; the detailed route repeated exactly. The antenna repair now
+  runs on one thread, and two repeats of that repair then matched
+  signoff-12's route in content (runs/backend-25-repeat.rst).
+- Margins. The ECO works to 0.17 ns of hold at fast and 0.11 ns of setup at
+  slow, derived in specification section 13.6, and renames the nets that
+  share a cell's name before it extracts (OpenSTA dropped their wires).
+- Scan chains are ordered by clock tile and gate, with a delay cell on each
+  of the 683 links between groups (runs/backend-23-scan-groups.rst).
+- Clock tree. The structure of specification section 12 (an H-tree to one
+  tap per tile, gates copied per tile, two-level local trees, pads to one
+  latency) passed the skew limit at every corner for both clocks on
+  signoff-12's placement at global route (clk 0.593 / 0.378 / 0.255 ns,
+  pclk 0.220 / 0.133 / 0.093 ns), but costs setup on the gate enables
+  (-0.433 against -0.281 ns at that stage). It is an off-by-default trial
+  (`CTS_TILE_TREE=1`, runs/backend-24-clock-tiles.rst), and the design
+  review's section 4 lists its open findings.
+- signoff-13, a build of the present flow (tree builder's tree) from an
+  empty folder, stopped twice in the global route repair (GRT-0183 and
+  EST-0005, both now handled by the flow) and was resumed from that stage
+  at `7ed2752`; its figures go into runs/ when it ends.
+
 One of the project's own checks fails and stays open in `signoff/pending`:
 
 - clock skew (`make check-clock`): clk 1.228 ns at slow and 0.783 ns at
