@@ -89,3 +89,4 @@ signoff-13-stopped,04c57b9,make signoff from an empty build; tree stage -0.588 n
 backend-24-clock-tiles,a2e7328,tree stage with CTS_TILE_TREE=1 on signoff-12's placement (trial; check-clock on placement estimate: clk skew 0.703/0.542/0.435 ns against 1.287/1.125/1.013 for signoff-12's tree; pclk 0.187 against 0.755; setup lost on gate enables),-2.221,-29.107,-0.049,,,,
 backend-24-clock-tiles-grt,60e26a1,global route and repair of the tile tree on signoff-12's placement (trial; routed again after EST-0005; check-clock on global routes: clk 0.593/0.378/0.255 ns and pclk 0.220/0.133/0.093 ns all passing; insertion 2.483 ns),-0.433,-8.536,-0.086,,,,
 backend-25-repeat-grt-repair,60e26a1,global route repair run twice at 2 threads from signoff-12's unrepaired route with the antenna repair on one thread (both DEFs identical to signoff-12's repaired route),,,,,,,
+signoff-13-grt-stop,a2e7328,make signoff from an empty build; the global route repair stopped on EST-0005 after its antenna repair (resumed from the global route at 7ed2752),,,,,,,

@@ -73,10 +73,11 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   (-0.433 against -0.281 ns at that stage). It is an off-by-default trial
   (`CTS_TILE_TREE=1`, runs/backend-24-clock-tiles.rst), and the design
   review's section 4 lists its open findings.
-- signoff-13, a build of the present flow (tree builder's tree) from an
-  empty folder, stopped twice in the global route repair (GRT-0183 and
-  EST-0005, both now handled by the flow) and was resumed from that stage
-  at `7ed2752`; its figures go into runs/ when it ends.
+- Two builds of the present flow (tree builder's tree) from empty folders
+  stopped in the global route repair, that of `04c57b9` on GRT-0183 and
+  that of `a2e7328` on EST-0005; the flow now handles both. The second,
+  signoff-13, was resumed from that stage at `7ed2752` (its earlier stages'
+  hooks are unchanged there) and was still running at the last commit.
 
 One of the project's own checks fails and stays open in `signoff/pending`:
 
