@@ -29,13 +29,16 @@ Detailed route (6 passes, then                                    71, 130
 one antenna round)
 ECO round 1, extraction before     -0.156    -0.319     -0.330
 ECO round 1, after its route       +0.054    0.000      +0.056    11
+ECO round 2, after its route       +0.043    0.000      +0.098    23
 =================================  ========  =========  ========  =======
 
 Against signoff-12 the tree stage ended 0.13 ns better, the global route
 repair 0.21 ns better (-0.281 ns there) and the detailed route with 130
 markers against 229. After its first round the ECO's extraction meets the
 sign-off margins (+0.02 ns of setup, +0.05 ns of hold); rounds 2 and 3 work
-to the ECO's own margins (0.11 and 0.17 ns). The placement stage logs 685
+to the ECO's own margins (0.11 and 0.17 ns). Round 2 raised hold to
++0.098 ns and lost 0.011 ns of setup, and its route left 23 markers for
+round 3. The placement stage logs 685
 clock groups in the scan chains and 683 delay cells.
 
 Not yet known at this record: the ECO's last rounds, the final database, the
