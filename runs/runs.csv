@@ -90,3 +90,4 @@ backend-24-clock-tiles,a2e7328,tree stage with CTS_TILE_TREE=1 on signoff-12's p
 backend-24-clock-tiles-grt,60e26a1,global route and repair of the tile tree on signoff-12's placement (trial; routed again after EST-0005; check-clock on global routes: clk 0.593/0.378/0.255 ns and pclk 0.220/0.133/0.093 ns all passing; insertion 2.483 ns),-0.433,-8.536,-0.086,,,,
 backend-25-repeat-grt-repair,60e26a1,global route repair run twice at 2 threads from signoff-12's unrepaired route with the antenna repair on one thread (both DEFs identical to signoff-12's repaired route),,,,,,,
 signoff-13-grt-stop,a2e7328,make signoff from an empty build; the global route repair stopped on EST-0005 after its antenna repair (resumed from the global route at 7ed2752),,,,,,,
+signoff-13,7ed2752,sign-off run within make signoff (resumed from the global route; SIGNOFF FAIL: port_buffers scan_in[3]; hold in shift at fast -0.049 ns),0.050,0.000,-0.049,,0,,
