@@ -77,7 +77,11 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   stopped in the global route repair, that of `04c57b9` on GRT-0183 and
   that of `a2e7328` on EST-0005; the flow now handles both. The second,
   signoff-13, was resumed from that stage at `7ed2752` (its earlier stages'
-  hooks are unchanged there) and was still running at the last commit.
+  hooks are unchanged there) and ended with SIGNOFF FAIL: `scan_in[3]`
+  lost its port buffer in the scan reordering, and one shift-mode hold path
+  missed by 0.049 ns at fast; setup +0.050 ns, func hold +0.073 ns, no
+  marker, and `make views-compare` passed within 10 ps
+  (runs/signoff-13.rst). Both misses stand in `signoff/pending`.
 
 One of the project's own checks fails and stays open in `signoff/pending`:
 
