@@ -51,7 +51,8 @@
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2 +pclk_ps=20170",
-      "+test=latency"
+      "+test=latency",
+      "+test=edges"
     ]
   },
 

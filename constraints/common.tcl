@@ -95,11 +95,14 @@ set core_sync_first [registers_named {
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to $core_sync_first
 set_false_path -hold -from [get_clocks pclk] -to $core_sync_first
 
-# The acknowledge level and the core reset state enter the APB half through
-# the same synchronizers, with the same bound and no hold check.
+# The acknowledge level enters the APB half through the same synchronizer.
+# The core reset state clears both stages of the APB half's reset
+# synchronizer at their reset pins, and the second stage resamples the
+# release. Both get the same bound, and no hold or removal check.
 set apb_sync_first [registers_named {
   u_apb_bridge.u_ack_sync.stage_first*
   u_apb_bridge.u_core_reset_sync.stage_first*
+  u_apb_bridge.u_core_reset_sync.stage_last*
 }]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $apb_sync_first
 set_false_path -hold -from [get_clocks clk] -to $apb_sync_first

@@ -258,6 +258,7 @@ module dce
   logic                     halt;
   logic                     flush;
   logic                     engine_busy;
+  logic                     clone_busy;
   logic                     engine_done;
   logic                     clone_end;
   logic                     bist_ready;
@@ -375,9 +376,12 @@ module dce
   logic                     host_pop;
   logic                     host_sent;
   logic                     host_idle;
+  logic                     host_mirror_idle;
   logic                     err_frame_host;
   logic                     err_host_guard;
   logic                     spare_idle;
+  logic                     spare_clone_idle;
+  logic                     spare_host_idle;
   logic                     ev_host;
   logic                     ev_retire;
 
@@ -395,9 +399,11 @@ module dce
   end
 
   assign status.busy             = engine_busy;
+  assign status.clone_busy       = clone_busy;
   assign status.done             = engine_done;
   assign status.clone_end        = clone_end;
   assign status.bist_ready       = bist_ready;
+  assign status.clone_flush      = flush;
   assign status.sweep_pos        = sweep_position;
   assign status.ev_retire        = ev_retire;
   assign status.ev_direct        = ev_direct;
@@ -438,16 +444,22 @@ module dce
     .sreq_lba       (sreq_lba),
     .sreq_fire      (sreq_fire),
     .bist_mode      (bist_sync),
+    .src_ready      (src_ready),
+    .peer_ready     (peer_ready),
+    .host_ready     (host_ready),
     .src_idle       (src_idle),
     .peer_idle      (peer_idle),
     .host_idle      (host_idle),
+    .host_mirror_idle (host_mirror_idle & spare_host_idle),
     .rebuild_idle   (rebuild_idle),
     .release_idle   (release_idle),
     .spare_idle     (spare_idle),
+    .spare_clone_idle (spare_clone_idle),
     .halt           (halt),
     .flush          (flush),
     .bist_ready     (bist_ready),
     .busy           (engine_busy),
+    .clone_busy     (clone_busy),
     .done           (engine_done),
     .clone_end      (clone_end),
     .position       (sweep_position),
@@ -689,6 +701,7 @@ module dce
     .beat_lba      (host_beat_lba),
     .beat_pop      (host_pop),
     .idle          (host_idle),
+    .mirror_idle   (host_mirror_idle),
     .err_frame     (err_frame_host),
     .err_guard     (err_host_guard)
   );
@@ -772,7 +785,9 @@ module dce
     .spw_last     (spw_last),
     .spw_lba      (spw_lba),
     .spw_err      (spw_err),
-    .idle         (spare_idle)
+    .idle         (spare_idle),
+    .clone_idle   (spare_clone_idle),
+    .host_idle    (spare_host_idle)
   );
 
   // Scan chains are stitched after placement. Until then the outputs are tied.

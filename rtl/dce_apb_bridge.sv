@@ -96,11 +96,14 @@ module dce_apb_bridge (
     .q     (ack_seen)
   );
 
-  dce_sync #(.RESET_VALUE(1'b1)) u_core_reset_sync (
-    .clk   (apb_clk),
-    .rst_n (apb_rst_n),
-    .d     (rst_n),
-    .q     (core_running)
+  // The core's reset clears core_running at once, however short the pulse,
+  // so that no request starts while the core is in reset, and its release
+  // is synchronized here.
+  dce_reset_sync u_core_reset_sync (
+    .clk       (apb_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_running)
   );
 
   // ------------------------------------------------------------ transfer decisions
@@ -108,12 +111,15 @@ module dce_apb_bridge (
   // so the transfer ends at once with an error. finish: the core answered.
   // abandon: the core went into reset while the transfer waited, so it ends
   // with an error and the request is held until the core answers it after
-  // its reset, which keeps the four-phase handshake whole.
+  // its reset, which keeps the four-phase handshake whole. An acknowledge
+  // counts only while core_running is 1, because the acknowledge
+  // synchronizer can still hold one from before the reset, and core_running
+  // rises only after that synchronizer has sampled the core out of reset.
   assign start     = apb_sel & ~taken & ~apb_ready & settled & core_running;
   assign immediate = apb_sel & ~taken & ~apb_ready & ~core_running;
-  assign finish    = req & ~answered & ack_seen;
-  assign abandon   = req & ~answered & ~ack_seen & ~core_running;
-  assign drained   = req & answered & ack_seen;
+  assign finish    = req & ~answered & ack_seen & core_running;
+  assign abandon   = req & ~answered & ~core_running;
+  assign drained   = req & answered & ack_seen & core_running;
   assign answer    = finish | abandon | immediate;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin

@@ -37,6 +37,7 @@ module dce_host_ingress
 
   // ------------------------------------------------------------ status
   output logic                     idle,
+  output logic                     mirror_idle,
   output logic                     err_frame,
   output logic                     err_guard
 );
@@ -486,5 +487,8 @@ module dce_host_ingress
   // ------------------------------------------------------------ drain state
   assign idle = ~pin_mid & ~pin_dropping & (buffer_count == 2'd0) & ~padding
               & ~|stage_valid & (fifo_count == 4'd0) & ~granted;
+
+  // A sector dropped with MIRROR 0 never leaves the port buffer
+  assign mirror_idle = ~padding & ~|stage_valid & (fifo_count == 4'd0) & ~granted;
 
 endmodule

@@ -58,9 +58,11 @@ package dce_pkg;
   // ------------------------------------------------------------ engine to registers
   typedef struct packed {
     logic                   busy;
+    logic                   clone_busy;
     logic                   done;
     logic                   clone_end;
     logic                   bist_ready;
+    logic                   clone_flush;
     logic [OFFSET_BITS:0]   sweep_pos;
     logic                   ev_retire;
     logic                   ev_direct;

@@ -111,6 +111,7 @@ module dce_regs
 
   // ------------------------------------------------------------ access decode
   logic        busy;
+  logic        clone_busy;
   logic        aligned;
   logic        access_read;
   logic        hit_ctrl;
@@ -148,7 +149,12 @@ module dce_regs
   logic        bist_allowed;
   logic [2:0]  counter_index;
 
-  assign busy = status.busy | bitmap_clear_busy | bist_running;
+  // Host sectors in flight make the engine busy but do not refuse the
+  // idle-only writes: a host sector is converted with the window registers
+  // of its first beat and checked two cycles later, and the sweep waits five
+  // cycles after a start before it allocates.
+  assign busy       = status.busy | bitmap_clear_busy | bist_running;
+  assign clone_busy = status.clone_busy | bitmap_clear_busy | bist_running;
 
   assign aligned        = (bus_addr[1:0] == 2'b00);
   assign hit_ctrl       = (bus_addr == ADDR_CTRL);
@@ -185,7 +191,7 @@ module dce_regs
                      | (hit_peers & ((bus_wdata[31:4] != '0) | (bus_wdata[3:0] < PEERS_MIN)))
                      | (hit_ctrl & bus_wdata[3] & ~bist_allowed);
 
-  assign idle_error = busy & (hit_base_lo | hit_base_hi | hit_chunks | hit_peers
+  assign idle_error = clone_busy & (hit_base_lo | hit_base_hi | hit_chunks | hit_peers
                               | hit_bitmap_hi | (hit_ctrl & bus_wdata[2]));
 
   assign access_error = bus_write ? (~hit_writable | value_error | idle_error)
@@ -194,7 +200,10 @@ module dce_regs
   assign write_ok     = bus_valid & bus_write & ~access_error;
   assign access_read  = bus_valid & ~bus_write & ~access_error;
 
-  assign clone_rise = write_ok & hit_ctrl & bus_wdata[1] & ~clone & ~status.bist_ready;
+  // CLONE counts as cleared in the cycle of its self-clear, so that a write
+  // of CLONE 1 then restarts the window instead of leaving CLONE set with DONE
+  assign clone_rise = write_ok & hit_ctrl & bus_wdata[1] & (~clone | status.clone_end)
+                    & ~status.bist_ready & ~status.clone_flush;
   assign restart    = clone_rise & (status.done | window_dirty);
 
   assign bitmap_access  = bus_valid & ~access_error & (hit_bitmap_hi | (~bus_write & hit_bitmap_lo));
@@ -272,9 +281,11 @@ module dce_regs
       bitmap_clear_start <= write_ok & hit_ctrl & bus_wdata[2];
       bist_start         <= write_ok & hit_ctrl & bus_wdata[3];
 
-      // Entry to BIST discards the clone, so CLONE reads 0 from then on and
-      // the sweep does not restart by itself when bist_mode falls.
-      if (status.bist_ready) begin
+      // The drain's flush discards the clone, so CLONE reads 0 from then on
+      // and the sweep does not restart by itself when bist_mode falls. This
+      // holds also when bist_mode falls in the flush cycle and BIST_READY is
+      // never set.
+      if (status.bist_ready | status.clone_flush) begin
         clone <= 1'b0;
         if (write_ok & hit_ctrl) begin
           mirror <= bus_wdata[0];

@@ -441,7 +441,7 @@ module dce_release
         if (head_age != 32'hFFFF_FFFF) begin
           head_age <= head_age + 1'b1;
         end
-        if ((watchdog != 32'd0) & (head_age == watchdog) & ~watchdog_fired) begin
+        if ((watchdog != 32'd0) & (head_age >= watchdog) & ~watchdog_fired) begin
           err_watchdog   <= 1'b1;
           watchdog_fired <= 1'b1;
         end

@@ -40,7 +40,9 @@ module dce_spare_arb
   output logic [LBA_BITS-1:0]  spw_lba,
   output logic                 spw_err,
 
-  output logic                 idle
+  output logic                 idle,
+  output logic                 clone_idle,
+  output logic                 host_idle
 );
 
   // ------------------------------------------------------------ sector order
@@ -142,6 +144,16 @@ module dce_spare_arb
   assign rel_sent    = accept_last & ~spw_host;
   assign host_sent   = accept_last & spw_host;
 
-  assign idle = (order_count == 2'd0) & ~spw_valid;
+  // ------------------------------------------------------------ sectors in flight by source
+  logic [1:0] order_valid;
+
+  assign order_valid[0] = (order_count != 2'd0);
+  assign order_valid[1] = (order_count == 2'd2);
+
+  assign idle       = (order_count == 2'd0) & ~spw_valid;
+  assign clone_idle = ~(order_valid[0] & ~order_host[order_read]) & ~(order_valid[1] & ~order_host[~order_read])
+                    & ~(spw_valid & ~spw_host);
+  assign host_idle  = ~(order_valid[0] & order_host[order_read]) & ~(order_valid[1] & order_host[~order_read])
+                    & ~(spw_valid & spw_host);
 
 endmodule

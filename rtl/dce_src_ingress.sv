@@ -227,7 +227,9 @@ module dce_src_ingress
   // ------------------------------------------------------------ slot and guard
   // The first beat of an answered sector waits here for a free reorder slot.
   // While the engine drains for BIST no slot is freed, so a sector that finds
-  // none is taken and discarded. The clone state is cleared after the drain.
+  // none is taken and discarded. It still completes its entry, as a failed
+  // read, so that the entry goes to rebuild if bist_mode falls before the
+  // flush and the next sector is matched to the next entry.
   assign discard    = head_first ? (halt & ~slot_available) : discarding;
   assign beat_drop  = head_drop | discard;
   assign pop        = (buffer_count != 2'd0) & (~head_first | head_drop | slot_available | halt);
@@ -267,9 +269,9 @@ module dce_src_ingress
       err_frame          <= 1'b0;
       stage_valid        <= 1'b0;
     end else begin
-      done_valid   <= pop & head_end & ~beat_drop;
+      done_valid   <= pop & head_end & ~head_drop;
       done_good    <= (head_beat == LAST_BEAT) & ~head_frame & (head_status == STATUS_OK)
-                    & (guard == crc);
+                    & (guard == crc) & ~discard;
       done_slot    <= beat_slot;
       slot_release <= pop & head_end & ~beat_drop
                     & ~((head_beat == LAST_BEAT) & ~head_frame & (head_status == STATUS_OK)

@@ -36,18 +36,24 @@ module dce_sweep
 
   // ------------------------------------------------------------ unit states
   input  logic                   bist_mode,
+  input  logic                   src_ready,
+  input  logic                   peer_ready,
+  input  logic                   host_ready,
   input  logic                   src_idle,
   input  logic                   peer_idle,
   input  logic                   host_idle,
+  input  logic                   host_mirror_idle,
   input  logic                   rebuild_idle,
   input  logic                   release_idle,
   input  logic                   spare_idle,
+  input  logic                   spare_clone_idle,
   output logic                   halt,
   output logic                   flush,
   output logic                   bist_ready,
 
   // ------------------------------------------------------------ status
   output logic                   busy,
+  output logic                   clone_busy,
   output logic                   done,
   output logic                   clone_end,
   output logic [OFFSET_BITS:0]   position,
@@ -188,11 +194,16 @@ module dce_sweep
   // ------------------------------------------------------------ BIST drain
   // A rising bist_mode halts new work. Once every issued request has been
   // answered and every stream is between sectors, the clone state is
-  // discarded in one cycle and BIST may start.
-  assign busy    = clone | ~table_empty | ~release_idle | ~spare_idle | ~host_idle;
-  assign halt    = bist_mode;
-  assign drained = bist_mode & ~sreq_valid & src_idle & peer_idle & host_idle
-                 & rebuild_idle & release_idle & spare_idle;
+  // discarded in one cycle and BIST may start. The unit idle flags are
+  // registered state and miss a first beat taken at the pins in the same
+  // cycle, so the drain also waits for each port's ready to be low. A port
+  // closed at a sector boundary stays closed while halted, so no beat is
+  // transferred in the flush cycle.
+  assign clone_busy = clone | ~table_empty | ~release_idle | ~spare_clone_idle;
+  assign busy       = clone_busy | ~host_mirror_idle;
+  assign halt       = bist_mode;
+  assign drained    = bist_mode & ~sreq_valid & ~src_ready & ~peer_ready & ~host_ready
+                    & src_idle & peer_idle & host_idle & rebuild_idle & release_idle & spare_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -39,8 +39,14 @@ input_ns = [0.0, 10.0]
 # ------------------------------------------------------------ crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.req", "u_apb_bridge.u_apb_reset_sync.stage_last", "u_apb_bridge.ack", "u_reset_sync.stage_last"]
-reason = "APB bridge request and acknowledge levels and each domain's reset state, through a two-stage dce_sync in the receiving domain"
+from = ["u_apb_bridge.req", "u_apb_bridge.u_apb_reset_sync.stage_last", "u_apb_bridge.ack"]
+reason = "APB bridge request and acknowledge levels and the APB half's reset state, through a two-stage dce_sync in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage_last"]
+modes = ["func", "bist"]
+reason = "the core's reset state clears the APB half's dce_reset_sync asynchronously, which releases it through two pclk stages, so that the APB half sees a core reset at once however short it is"
 
 [[crossing]]
 scheme = "qualified"

@@ -421,6 +421,11 @@ module dce_tb;
   bit src_failed    [longint unsigned];
   longint src_last_cycle [longint unsigned];
 
+  // Good source sectors that the engine drops during a BIST drain, which it
+  // must rebuild when the clone goes on
+  bit drain_dropped [longint unsigned];
+  bit pairing_watch = 1'b0;
+
   // ------------------------------------------------------------ host writes, by sequence number
   int              host_seq = 0;
   longint unsigned host_rec_lba   [0:MAX_HOST-1];
@@ -1100,6 +1105,27 @@ module dce_tb;
            && (spw_buffer[32] === rebuilt_tuple(image_beat(image, 32), lba, win_app));
   endfunction
 
+  // A window sector without host writes carries the source data of its own
+  // offset. Names the offset whose data it carries instead.
+  function automatic void check_pairing(input logic [47:0] lba);
+    int offset;
+    int owner;
+    offset = int'(lba - win_base);
+    if (current_version(lba) != 0 || spare_is_image(sector_image(offset), 0, 31)) begin
+      return;
+    end
+    owner = -1;
+    for (int other = offset - 4; other <= offset + 4; other++) begin
+      if (other >= sector_first && other < win_sectors && other != offset
+          && spare_is_image(sector_image(other), 0, 31)) begin
+        owner = other;
+      end
+    end
+    fail($sformatf("spare sector at window offset %0d (LBA %h) carries %s: each source sector belongs to the oldest entry still waiting for its sector",
+                   offset, lba, (owner < 0) ? "no source data of the window"
+                                            : $sformatf("the source data of offset %0d", owner)));
+  endfunction
+
   task automatic check_spare_sector(input bit err);
     logic [47:0]     lba;
     int              version;
@@ -1125,18 +1151,25 @@ module dce_tb;
       end
     end
 
+    // clone data of another offset
+    if (!matched && pairing_watch && in_window(lba)) begin
+      check_pairing(lba);
+    end
+
     // clone sector, from the snapshot of its read
     if (!matched && in_window(lba)) begin
       offset = int'(lba - win_base);
       fault = sector_fault(offset);
-      rebuilt = (fault != SRC_GOOD);
+      rebuilt = (fault != SRC_GOOD) || drain_dropped.exists(lba);
       if (!rebuilt && !sreq_version.exists(lba)) begin
         fail($sformatf("spare write of LBA %h, which was never read", lba));
       end else if (rebuilt && !rreq_version.exists(lba)) begin
         fail($sformatf("spare write of failed LBA %h, which was never rebuilt", lba));
       end else begin
         version = rebuilt ? rreq_version[lba] : sreq_version[lba];
-        if (version == 0) begin
+        if (version == 0 && drain_dropped.exists(lba)) begin
+          matched = spare_is_derived(offset, lba, err, 1'b1, rreq_image[lba]);
+        end else if (version == 0) begin
           if (expect_of[offset] < 0) begin
             fail($sformatf("spare write of LBA %h, which the model does not expect", lba));
           end else if (spare_is_model(expect_of[offset], err)) begin
@@ -1795,7 +1828,7 @@ module dce_tb;
     apb_call(CHECK_READ_ZERO, 1'b0, addr, 32'd0, 32'd0, 32'd0, "");
   endtask
 
-  // Idle-only registers refuse writes while host sectors pass, so firmware retries.
+  // Retries an idle-only write that the engine refuses while busy
   task automatic apb_wr_retry(input logic [11:0] addr, input logic [31:0] data);
     int tries;
     tries = 0;
@@ -3752,26 +3785,47 @@ module dce_tb;
   endtask
 
   // ------------------------------------------------------------ registers
-  // A host sector makes the engine busy around the cycle in which the core
-  // makes the BITMAP_DATA_HI write. The write is either made without an
-  // error or refused with an error and no effect.
-  task automatic bitmap_write_race(input int delay, inout int made, inout int refused);
+  // A mirrored host sector makes the engine busy around the cycle in which
+  // the core makes the BITMAP_DATA_HI write, about four core edges after the
+  // setup sample. Host sectors never refuse an idle-only write, so the write
+  // is made without an error either way.
+  task automatic bitmap_write_race(input int delay, inout int made, inout int busy_writes);
     logic [63:0] previous;
     logic [63:0] value;
     logic [63:0] readback;
     logic [31:0] rdata;
     bit          slverr;
+    bit          finished;
+    bit          busy_seen;
+    int          setups;
+    int          after_setup;
     previous = {32'h0F0F_0000, 32'hA5A5_0000} | 64'(delay);
     value    = ~previous;
     wait_idle(2000, "before an idle-only bitmap write");
     bitmap_write(7, previous);
     apb_wr(REG_BITMAP_LO, value[31:0]);
 
+    finished    = 1'b0;
+    busy_seen   = 1'b0;
+    setups      = access_setups;
+    after_setup = 0;
     fork
-      apb_rw(1'b1, REG_BITMAP_HI, value[63:32], rdata, slverr);
+      begin
+        apb_rw(1'b1, REG_BITMAP_HI, value[63:32], rdata, slverr);
+        finished = 1'b1;
+      end
       begin
         wait_clk(delay);
         host_write(48'h0000_000A_0000 + 48'(delay), HOST_GOOD);
+      end
+      while (!finished) begin
+        @(posedge clk);
+        if (access_setups > setups) begin
+          after_setup = after_setup + 1;
+          if (after_setup >= 3 && after_setup <= 6 && stat_busy === 1'b1) begin
+            busy_seen = 1'b1;
+          end
+        end
       end
     join
     wait_host_drained(4000);
@@ -3779,17 +3833,17 @@ module dce_tb;
 
     bitmap_read(7, readback);
     if (slverr) begin
-      refused = refused + 1;
-      if (readback !== previous) begin
-        fail($sformatf("BITMAP_DATA_HI write %0d cycles before a host sector: slverr, but the word changed from %h to %h",
-                       delay, previous, readback));
-      end
+      fail($sformatf("BITMAP_DATA_HI write %0d cycles before a host sector refused with apb_slverr, but host sectors never refuse an idle-only write",
+                     delay));
     end else begin
       made = made + 1;
-      if (readback !== value) begin
-        fail($sformatf("BITMAP_DATA_HI write %0d cycles before a host sector: no slverr, but the word reads %h, expected %h",
-                       delay, readback, value));
+      if (busy_seen) begin
+        busy_writes = busy_writes + 1;
       end
+    end
+    if (readback !== (slverr ? previous : value)) begin
+      fail($sformatf("BITMAP_DATA_HI write %0d cycles before a host sector: slverr %0d, and the word reads %h after %h",
+                     delay, slverr, readback, previous));
     end
   endtask
 
@@ -3798,7 +3852,7 @@ module dce_tb;
     logic [63:0] word;
     logic [11:0] unmapped [0:9];
     int          made;
-    int          refused;
+    int          busy_writes;
     default_traffic();
 
     // reset values
@@ -3916,13 +3970,13 @@ module dce_tb;
     // idle-only bitmap write against a host sector arriving
     set_mirror(1'b1);
     made = 0;
-    refused = 0;
+    busy_writes = 0;
     for (int delay = 0; delay < 24; delay++) begin
-      bitmap_write_race(delay, made, refused);
+      bitmap_write_race(delay, made, busy_writes);
     end
-    $display("regs: %0d bitmap writes made and %0d refused as a host sector arrived", made,
-             refused);
-    if (made == 0 || refused == 0) begin
+    $display("regs: %0d bitmap writes made as a host sector arrived, %0d of them with stat_busy high at the access",
+             made, busy_writes);
+    if (busy_writes == 0 || busy_writes == made) begin
       fail("the host sectors never crossed the core's access of BITMAP_DATA_HI");
     end
     check_host_complete("host sectors against a bitmap write");
@@ -4029,6 +4083,590 @@ module dce_tb;
     run_window(SC_BLOCKED, "random back-pressure, second window");
   endtask
 
+  // ------------------------------------------------------------ mode, register and reset edges
+  // Each case starts from a core and APB reset and stops at its first error,
+  // so that a failure does not run on into the next case.
+  int     edge_errors     = 0;
+  bit     restart_at_done = 1'b0;
+  longint done_rise_edge  = 0;
+  longint done_fall_edge  = 0;
+  logic   done_seen       = 1'b0;
+  int     busy_cycles     = 0;
+
+  // The bench's own record of a window is cleared at the edge that reports
+  // DONE, ahead of a restart made in the same cycle.
+  always @(negedge clk) begin
+    if (stat_done !== done_seen) begin
+      if (stat_done === 1'b1) begin
+        done_rise_edge = core_edges;
+        if (restart_at_done) begin
+          sweep_restart();
+          restart_at_done = 1'b0;
+        end
+      end else begin
+        done_fall_edge = core_edges;
+      end
+      done_seen = stat_done;
+    end
+    if (stat_busy === 1'b1) begin
+      busy_cycles = busy_cycles + 1;
+    end
+  end
+
+  function automatic bit edge_failed();
+    return errors != edge_errors;
+  endfunction
+
+  task automatic edge_begin(input string what);
+    bist_mode       = 1'b0;
+    bist_hold       = 1'b0;
+    quiet_expected  = 1'b0;
+    pairing_watch   = 1'b0;
+    restart_at_done = 1'b0;
+    pclk_stretch_ns = 0.0;
+    drain_dropped.delete();
+    default_traffic();
+    host_queue.delete();
+    mirror_now = 1'b0;
+    for (int seq = 1; seq <= host_seq; seq++) begin
+      host_rec_lost[seq] = 1'b1;
+    end
+    apply_resets();
+    edge_errors = errors;
+    $display("edges: %s", what);
+  endtask
+
+  task automatic edge_wait_done(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (stat_done !== 1'b1 && !edge_failed()) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s: DONE not reached after %0d cycles (sreq %0d, rreq %0d, spare %0d)",
+                       what, limit, sreq_count, rreq_count, spw_sectors));
+      end
+    end
+  endtask
+
+  task automatic edge_wait_idle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (stat_busy !== 1'b0 && !edge_failed()) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s: engine still busy after %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ host sector as bist_mode rises
+  // bist_mode rises between two edges, and a host sector is offered from one
+  // cycle before to five cycles after. A sector whose first beat is taken
+  // must be on the spare by BIST_READY, and any other must wait at the port.
+  task automatic edge_host_drain();
+    logic [31:0] status;
+    logic [47:0] lba;
+    int          seq;
+    int          waited;
+    int          taken;
+    int          held;
+    edge_begin("host sector as bist_mode rises");
+    set_mirror(1'b1);
+    taken = 0;
+    held  = 0;
+    for (int lead = -2; lead <= 4; lead++) begin
+      lba = 48'h0000_0020_0000 + 48'(lead + 2);
+      seq = host_seq + 1;
+
+      // offer and rise
+      @(posedge clk);
+      for (int step = (lead < 0) ? lead : 0; ; step++) begin
+        #1.7;
+        if (step == lead) begin
+          host_write(lba, HOST_GOOD);
+        end
+        if (step == 0) begin
+          bist_mode = 1'b1;
+        end
+        if (step >= 0 && step >= lead) begin
+          break;
+        end
+        @(posedge clk);
+      end
+
+      // drain
+      waited = 0;
+      status = 32'd0;
+      while (!status[ST_BIST_READY]) begin
+        apb_rd(REG_STATUS, status);
+        waited = waited + 1;
+        if (waited > 100) begin
+          fail($sformatf("host sector offered %0d cycles after bist_mode rose: BIST_READY never set",
+                         lead + 1));
+          return;
+        end
+      end
+      if (host_rec_expect[seq] && host_rec_seen[seq] == 0) begin
+        fail($sformatf("host sector to LBA %h offered %0d cycles after bist_mode rose: first beat taken, but %s at BIST_READY, and a host sector already accepted must be sent before it",
+                       lba, lead + 1,
+                       (host_active && host_current_seq == seq)
+                         ? $sformatf("only %0d beats taken", host_beat) : "not on the spare"));
+        return;
+      end
+      if (host_active && host_beat != 0) begin
+        fail($sformatf("host sector to LBA %h offered %0d cycles after bist_mode rose: %0d beats taken at BIST_READY, expected the port closed at a sector boundary",
+                       lba, lead + 1, host_beat));
+        return;
+      end
+      if (status[ERR_FRAME_HOST] || status[ERR_HOST_GUARD]) begin
+        fail($sformatf("host sector offered %0d cycles after bist_mode rose: STATUS %h has a host error",
+                       lead + 1, status));
+        return;
+      end
+      if (host_rec_expect[seq]) begin
+        taken = taken + 1;
+      end else begin
+        held = held + 1;
+      end
+
+      // BIST mode, then back
+      quiet_expected = 1'b1;
+      bist_hold = 1'b1;
+      wait_clk(20);
+      quiet_expected = 1'b0;
+      bist_hold = 1'b0;
+      bist_mode = 1'b0;
+      waited = 0;
+      while (host_rec_seen[seq] == 0 && !edge_failed()) begin
+        @(posedge clk);
+        waited = waited + 1;
+        if (waited > 400) begin
+          fail($sformatf("host sector to LBA %h never reached the spare after bist_mode fell", lba));
+        end
+      end
+      apb_wr(REG_STATUS, STICKY_MASK);
+      apb_wr(REG_IRQ_STATUS, 32'h7);
+      if (edge_failed()) begin
+        return;
+      end
+    end
+    $display("edges: %0d host sectors sent before BIST_READY, %0d held at the port until bist_mode fell",
+             taken, held);
+    if (taken == 0 || held == 0) begin
+      fail("host sectors offered around the rise of bist_mode never crossed the drain decision");
+    end
+  endtask
+
+  // ------------------------------------------------------------ bist_mode pulse during the drain
+  // The spare is held until the reorder queue is full and the first beats of
+  // the next sector wait in the port buffer. A pulse of bist_mode, short of
+  // BIST_READY, then drops that sector, and the clone goes on. The sector
+  // must be rebuilt, and every later sector must keep its own entry.
+  task automatic edge_drain_pulse();
+    logic [47:0] lba;
+    int          offset;
+    int          waited;
+    int          blocked;
+    edge_begin("bist_mode pulse before BIST_READY");
+    src_delay = 1;
+    spw_hold  = 1'b1;
+    program_window(SC_DIRECT, 1'b1);
+    start_clone(1'b1);
+    waited  = 0;
+    blocked = 0;
+    while (blocked < 8) begin
+      @(posedge clk);
+      if (src_valid === 1'b1 && src_ready !== 1'b1 && src_done_cycle_of[14] >= 0) begin
+        blocked = blocked + 1;
+      end else begin
+        blocked = 0;
+      end
+      waited = waited + 1;
+      if (waited > 4000) begin
+        fail("bist_mode pulse: the reorder queue never filled with the spare held");
+        return;
+      end
+    end
+    lba = src_current.lba;
+    offset = int'(lba - win_base);
+    if (!src_active || !in_window(lba) || src_done_cycle_of[offset] >= 0) begin
+      fail($sformatf("bist_mode pulse: source stream held at LBA %h, expected a sector waiting for a reorder slot",
+                     lba));
+      return;
+    end
+    drain_dropped[lba] = 1'b1;
+    src_failed[lba]    = 1'b1;
+    pairing_watch      = 1'b1;
+
+    #1.7;
+    bist_mode = 1'b1;
+    wait_clk(20);
+    #1.7;
+    bist_mode = 1'b0;
+    spw_hold = 1'b0;
+    edge_wait_done(20000, "bist_mode pulse");
+    edge_wait_idle(2000, "bist_mode pulse");
+    if (edge_failed()) begin
+      spw_hold = 1'b1;
+      return;
+    end
+    check_window_complete("bist_mode pulse");
+    if (rreq_cycle_of[offset] < 0) begin
+      fail($sformatf("bist_mode pulse: offset %0d, dropped while bist_mode was high, was never rebuilt",
+                     offset));
+    end
+    apb_expect(REG_CNT_DIRECT, 32'hFFFF_FFFF, 32'(win_sectors - 1), "bist_mode pulse CNT_DIRECT");
+    apb_expect(REG_CNT_REBUILT, 32'hFFFF_FFFF, 32'd1, "bist_mode pulse CNT_REBUILT");
+    apb_expect(REG_PROGRESS, 32'h000F_FFFF, 32'(win_sectors), "bist_mode pulse PROGRESS");
+    apb_expect(REG_STATUS, STICKY_MASK | 32'h7, 32'h2, "STATUS after a bist_mode pulse");
+    $display("edges: offset %0d dropped in a bist_mode pulse and rebuilt", offset);
+    pairing_watch = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------ CTRL write in the cycle of DONE
+  // Stretches pclk so that the setup phase of the next access is sampled
+  // 0.45 of a core period after core edge setup_edge, or about eight core
+  // edges ahead when setup_edge is negative. The bridge is idle by then.
+  task automatic place_setup(input longint setup_edge, output bit placed);
+    real    period;
+    real    want;
+    real    stretch;
+    longint edge_number;
+    repeat (6) @(posedge pclk);
+    period      = 2.0 * clk_half_ns;
+    edge_number = (setup_edge < 0) ? core_edges + 8 : setup_edge;
+    want        = core_edge_time[core_edges % EDGE_LOG]
+                + real'(edge_number - core_edges) * period + 0.45 * period;
+    stretch     = want - ($realtime + 4.0 * pclk_half_ns);
+    placed      = (stretch >= 0.0);
+    if (placed) begin
+      #(DRIVE_NS);
+      pclk_stretch_ns = stretch;
+    end
+  endtask
+
+  // Starts the window and returns the core edge of the CTRL write, from
+  // the rise of stat_busy one edge later.
+  task automatic timed_start(output longint start, output longint setup);
+    bit placed;
+    int waited;
+    place_setup(-1, placed);
+    start_clone(1'b1);
+    setup = access_setup_edge;
+    waited = 0;
+    while (busy_rise_edge <= setup) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 200) begin
+        fatal("CTRL write in the cycle of DONE: stat_busy never rose after CLONE was set");
+      end
+    end
+    start = busy_rise_edge - 1;
+  endtask
+
+  task automatic edge_done_write();
+    logic [31:0] status;
+    logic [31:0] control;
+    logic [31:0] progress;
+    logic [31:0] skipped;
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          placed;
+    bit          landed;
+    longint      start;
+    longint      setup;
+    longint      access;
+    longint      done_offset;
+    int          request_delay;
+    int          waited;
+    edge_begin("CTRL write in the cycle DONE clears CLONE");
+    src_delay = 2;
+    program_window(SC_HOSTGOOD, 1'b1);
+
+    // window timing
+    timed_start(start, setup);
+    request_delay = int'(start - setup);
+    edge_wait_done(4000, "CTRL write in the cycle of DONE, first window");
+    edge_wait_idle(2000, "CTRL write in the cycle of DONE, first window");
+    if (edge_failed()) begin
+      return;
+    end
+    done_offset = done_rise_edge - start;
+    $display("edges: CTRL write made %0d core edges after its setup sample, DONE first read in the cycle ending %0d edges after the start",
+             request_delay, done_offset);
+
+    // CLONE 1, then CLONE 0, written in that cycle
+    for (int value = 1; value >= 0; value--) begin
+      landed = 1'b0;
+      for (int attempt = 0; attempt < 4 && !landed; attempt++) begin
+        bitmap_write(0, 64'd0);
+        timed_start(start, setup);
+        if (int'(start - setup) != request_delay) begin
+          fail($sformatf("CTRL write made %0d core edges after its setup sample, earlier %0d",
+                         start - setup, request_delay));
+          return;
+        end
+        restart_at_done = 1'b1;
+        place_setup(start + done_offset - longint'(request_delay), placed);
+        access = -1;
+        if (placed) begin
+          apb_rw(1'b1, REG_CTRL, {30'd0, value[0], mirror_now}, rdata, slverr);
+          access = access_setup_edge + longint'(request_delay);
+          if (slverr) begin
+            fail($sformatf("CTRL write of CLONE %0d near DONE answered with apb_slverr", value));
+            return;
+          end
+        end
+        waited = 0;
+        while (done_rise_edge <= start) begin
+          @(posedge clk);
+          waited = waited + 1;
+          if (waited > 4000) begin
+            fail("CTRL write in the cycle of DONE: the window never reached DONE");
+            return;
+          end
+        end
+        landed = (access == done_rise_edge);
+        if (!landed) begin
+          done_offset = done_rise_edge - start;
+          edge_wait_idle(2000, "CTRL write next to the cycle of DONE");
+          edge_wait_done(2000, "CTRL write next to the cycle of DONE");
+          restart_at_done = 1'b0;
+          if (edge_failed()) begin
+            return;
+          end
+        end
+      end
+      if (!landed) begin
+        fail($sformatf("CTRL write of CLONE %0d never made in the cycle in which DONE first read 1",
+                       value));
+        return;
+      end
+      $display("edges: CTRL write of CLONE %0d made at edge %0d, the cycle in which DONE first read 1",
+               value, access);
+
+      // outcome
+      waited = 0;
+      while (waited <= 2000) begin
+        @(posedge clk);
+        waited = waited + 1;
+        if (stat_busy === 1'b0 && stat_done === 1'b1
+            && (value == 0 || done_fall_edge > access)) begin
+          break;
+        end
+      end
+      apb_rd(REG_STATUS, status);
+      apb_rd(REG_CTRL, control);
+      if (value == 1 && waited > 2000) begin
+        fail($sformatf("CTRL write of CLONE 1 made in the cycle in which DONE first read 1: STATUS %h and CTRL %h 2000 cycles later, DONE %s. The write wins over the self-clear, so it must restart the window, which reaches DONE again and clears CLONE",
+                       status, control, (done_fall_edge > access) ? "cleared once" : "never cleared"));
+        return;
+      end
+      if (value == 0 && (waited > 2000 || done_fall_edge > access)) begin
+        fail($sformatf("CTRL write of CLONE 0 made in the cycle in which DONE first read 1: STATUS %h and CTRL %h, DONE %s, expected CLONE 0, DONE kept and BUSY 0",
+                       status, control, (done_fall_edge > access) ? "cleared" : "kept"));
+        return;
+      end
+      if (control[CTRL_CLONE] || status[ST_BUSY] || !status[ST_DONE]) begin
+        fail($sformatf("CTRL write of CLONE %0d in the cycle of DONE: CTRL %h and STATUS %h, expected CLONE 0, BUSY 0 and DONE 1",
+                       value, control, status));
+        return;
+      end
+      apb_rd(REG_PROGRESS, progress);
+      apb_rd(REG_CNT_SKIPPED, skipped);
+      if (value == 1 && progress + 32'd8 * skipped != 32'd8) begin
+        fail($sformatf("window restarted in the cycle of DONE: PROGRESS %0d and CNT_SKIPPED %0d for one chunk",
+                       progress, skipped));
+      end
+      if (value == 0 && progress != 32'd8) begin
+        fail($sformatf("CTRL write of CLONE 0 in the cycle of DONE: PROGRESS %0d, expected 8", progress));
+      end
+      restart_at_done = 1'b0;
+      if (edge_failed()) begin
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ BUSY and host sectors
+  // Idle-only writes while host sectors are dropped with MIRROR 0
+  task automatic edge_busy_dropped();
+    logic [31:0] rdata;
+    bit          slverr;
+    int          writes;
+    int          refused;
+    int          busy_start;
+    int          sent;
+    edge_begin("idle-only writes while host sectors are dropped");
+    set_mirror(1'b0);
+    sent = spw_sectors;
+    for (int i = 0; i < 8; i++) begin
+      host_write(48'h0000_0021_0000 + 48'(i), HOST_GOOD);
+    end
+    busy_start = busy_cycles;
+    writes  = 0;
+    refused = 0;
+    while (host_queue.size() > 0 || host_active) begin
+      apb_rw(1'b1, REG_WINDOW_BASE_LO, 32'h0021_0000 + 32'(writes), rdata, slverr);
+      writes = writes + 1;
+      if (slverr) begin
+        refused = refused + 1;
+      end
+    end
+    wait_clk(40);
+    if (refused != 0) begin
+      fail($sformatf("%0d of %0d WINDOW_BASE_LO writes refused with apb_slverr while host sectors were dropped with MIRROR 0. Idle-only writes are refused only while BUSY, and BUSY leaves out dropped host sectors",
+                     refused, writes));
+    end
+    if (busy_cycles != busy_start) begin
+      fail($sformatf("stat_busy high for %0d cycles while host sectors were dropped with MIRROR 0, which never set BUSY",
+                     busy_cycles - busy_start));
+    end
+    if (edge_failed()) begin
+      return;
+    end
+    if (writes < 4) begin
+      fail($sformatf("only %0d WINDOW_BASE_LO writes while host sectors passed", writes));
+    end
+    if (spw_sectors != sent) begin
+      fail("host sectors reached the spare with MIRROR 0");
+    end
+    apb_expect(REG_WINDOW_BASE_LO, 32'hFFFF_FFFF, 32'h0021_0000 + 32'(writes - 1),
+               "WINDOW_BASE_LO after writes beside dropped host sectors");
+  endtask
+
+  task automatic edge_idle_write(input logic [11:0] addr, input logic [31:0] data,
+                                 input string what);
+    logic [31:0] rdata;
+    bit          slverr;
+    if (edge_failed()) begin
+      return;
+    end
+    apb_rw(1'b1, addr, data, rdata, slverr);
+    if (slverr) begin
+      fail($sformatf("%s write refused with apb_slverr while host sectors streamed to the spare after DONE. Idle-only writes are refused only for clone work in flight, so firmware must set up the next window under host load",
+                     what));
+    end
+  endtask
+
+  // The next window is programmed and started while host writes to the old
+  // window stream at one beat per cycle. Writes converted with the old
+  // registers must hit no entry of the new window.
+  task automatic edge_window_change();
+    logic [31:0] value;
+    int          accepted;
+    int          polls;
+    edge_begin("next window under back-to-back host writes");
+    set_mirror(1'b1);
+    run_window(SC_OLDWINDOW, "window before the change");
+    if (edge_failed()) begin
+      return;
+    end
+
+    // host writes to the old window
+    spw_ready_pct   = 90;
+    host_gen_base   = win_base;
+    host_gen_span   = 16;
+    host_gen_next   = 0;
+    host_gen_random = 1'b0;
+    host_gen_on     = 1'b1;
+    wait_clk(50);
+
+    // next window, base last
+    load_scenario(SC_NEWWINDOW);
+    edge_idle_write(REG_WINDOW_CHUNKS, 32'(win_chunks), "WINDOW_CHUNKS");
+    edge_idle_write(REG_PEERS, 32'(win_peers), "PEERS");
+    apb_wr(REG_APP_TAG, 32'(win_app));
+    edge_idle_write(REG_CTRL, {29'd0, 1'b1, 1'b0, mirror_now}, "CTRL.BITMAP_CLEAR");
+    polls = 0;
+    value = 32'h4;
+    while (value[CTRL_BITMAP_CLEAR] && !edge_failed()) begin
+      apb_rd(REG_CTRL, value);
+      polls = polls + 1;
+      if (polls > 100) begin
+        fail("BITMAP_CLEAR under host writes never finished");
+      end
+    end
+    apb_wr(REG_BITMAP_INDEX, 32'd0);
+    apb_wr(REG_BITMAP_LO, 32'd0);
+    edge_idle_write(REG_BITMAP_HI, 32'd0, "BITMAP_DATA_HI");
+    edge_idle_write(REG_WINDOW_BASE_HI, {16'd0, win_base[47:32]}, "WINDOW_BASE_HI");
+    edge_idle_write(REG_WINDOW_BASE_LO, win_base[31:0], "WINDOW_BASE_LO");
+    if (edge_failed()) begin
+      host_gen_on = 1'b0;
+      return;
+    end
+    apb_wr(REG_STATUS, STICKY_MASK);
+    accepted = host_accepted;
+    start_clone(1'b1);
+    edge_wait_done(40000, "next window under host writes");
+    host_gen_on = 1'b0;
+    if (edge_failed()) begin
+      return;
+    end
+    wait_host_drained(10000);
+    wait_idle(2000, "next window under host writes");
+    check_window_complete("next window under host writes");
+    check_host_complete("next window under host writes");
+    apb_expect(REG_CNT_HOST_HIT, 32'hFFFF_FFFF, 32'd0, "CNT_HOST_HIT after a start under host writes");
+    apb_expect(REG_CNT_REBUILT, 32'hFFFF_FFFF, 32'd1, "CNT_REBUILT after a start under host writes");
+    apb_expect(REG_CNT_DIRECT, 32'hFFFF_FFFF, 32'd15, "CNT_DIRECT after a start under host writes");
+    $display("edges: %0d host writes accepted while the next window ran", host_accepted - accepted);
+    if (host_accepted - accepted < 4) begin
+      fail("too few host writes while the next window ran");
+    end
+    set_mirror(1'b0);
+  endtask
+
+  // ------------------------------------------------------------ WATCHDOG lowered
+  task automatic edge_watchdog();
+    longint age;
+    int     waited;
+    edge_begin("WATCHDOG lowered below the age of the head entry");
+    src_block = 1'b1;
+    program_window(SC_WATCHDOG, 1'b1);
+    apb_wr(REG_IRQ_ENABLE, 32'h2);
+    start_clone(1'b1);
+    wait_sreq(0, 2000);
+    while (longint'(cycle) < sreq_cycle_of[0] + 200) begin
+      @(posedge clk);
+    end
+    if (stat_error !== 1'b0) begin
+      fail("stat_error set by a head entry with WATCHDOG 0");
+    end
+    apb_wr(REG_WATCHDOG, 32'd50);
+    age = longint'(cycle) - sreq_cycle_of[0];
+    waited = 0;
+    while (stat_error !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (stat_error !== 1'b1) begin
+      fail($sformatf("no ERR_WATCHDOG %0d cycles after WATCHDOG was lowered to 50 under a head entry unretired for %0d cycles. A head entry unretired for WATCHDOG cycles sets the error, compared from the next cycle",
+                     waited, age));
+      src_block = 1'b0;
+      return;
+    end
+    apb_expect(REG_STATUS, STICKY_MASK, 32'd1 << ERR_WATCHDOG, "STATUS after WATCHDOG was lowered");
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.ERROR after WATCHDOG was lowered");
+    src_block = 1'b0;
+    wait_done(4000, "WATCHDOG lowered");
+    wait_idle(2000, "WATCHDOG lowered");
+    check_window_complete("WATCHDOG lowered");
+    apb_wr(REG_WATCHDOG, 32'd0);
+  endtask
+
+  task automatic test_edges();
+    edge_host_drain();
+    edge_drain_pulse();
+    edge_done_write();
+    edge_busy_dropped();
+    edge_window_change();
+    edge_watchdog();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -4091,6 +4729,7 @@ module dce_tb;
       "regs":     test_regs();
       "random":   test_random();
       "latency":  test_latency();
+      "edges":    test_edges();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(20);

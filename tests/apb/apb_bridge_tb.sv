@@ -2,11 +2,6 @@
 // apb_bridge_tb.sv : APB crossing, registers and bitmap under resets
 // ============================================================================
 
-// Every write carries a serial number in its data. The core side logs each
-// register access, and the checks are that an access completed without error
-// was performed exactly once, that none was performed twice, and that none
-// was performed that the APB side never started.
-
 `timescale 1ns/1ps
 
 module apb_bridge_tb;
@@ -17,7 +12,8 @@ module apb_bridge_tb;
   localparam real PCLK_NS = 20.13;
 
   localparam logic [11:0] ADDR_WATCHDOG = 12'h024;
-  localparam int          SERIALS       = 4096;
+  localparam int          SERIALS       = 8192;
+  localparam realtime     NEVER         = 1.0e15;
 
   // Core reset release: two clk edges in the core reset synchronizer, then
   // up to three pclk edges through the bridge's synchronizer
@@ -27,6 +23,8 @@ module apb_bridge_tb;
   logic        pclk;
   logic        core_rst_n;
   logic        rst_sync_n;
+  logic        bridge_pulse_n;
+  logic        bridge_rst_n;
   logic        presetn;
   logic        apb_sel;
   logic        apb_enable;
@@ -76,6 +74,8 @@ module apb_bridge_tb;
   logic [31:0] sig_word;
 
   int          performed [SERIALS];
+  int          performed_resets [SERIALS];
+  realtime     performed_time [SERIALS];
   int          sweep_latency;
   int          errors;
   int          serial;
@@ -89,6 +89,39 @@ module apb_bridge_tb;
     apb_resets++;
   end
 
+  // ------------------------------------------------------------ core reset history
+  // A write made before a core reset may still be answered with an error,
+  // because the reset wipes it. Register bus accesses and APB answers are
+  // therefore stamped with the number of core resets so far.
+  int          core_resets;
+  realtime     reset_fall_time;
+  realtime     reset_rise_time;
+  realtime     pclk_edge;
+  realtime     pclk_prev_edge;
+
+  initial begin
+    core_resets     = 0;
+    reset_fall_time = -NEVER;
+    reset_rise_time = -NEVER;
+    pclk_edge       = 0.0;
+    pclk_prev_edge  = 0.0;
+  end
+
+  always @(negedge bridge_rst_n) begin
+    core_resets++;
+    reset_fall_time = $realtime;
+    reset_rise_time = NEVER;
+  end
+
+  always @(posedge bridge_rst_n) begin
+    reset_rise_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_prev_edge = pclk_edge;
+    pclk_edge      = $realtime;
+  end
+
   // ------------------------------------------------------------ units
   dce_reset_sync u_core_reset (
     .clk       (clk),
@@ -97,9 +130,13 @@ module apb_bridge_tb;
     .rst_out_n (rst_sync_n)
   );
 
+  // bridge_pulse_n resets the core units directly, past the synchronizer,
+  // so that the bridge also sees pulses shorter than a clk cycle.
+  assign bridge_rst_n = rst_sync_n & bridge_pulse_n;
+
   dce_apb_bridge u_bridge (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (bridge_rst_n),
     .pclk       (pclk),
     .presetn    (presetn),
     .test_mode  (1'b0),
@@ -123,7 +160,7 @@ module apb_bridge_tb;
 
   dce_regs u_regs (
     .clk                (clk),
-    .rst_n              (rst_sync_n),
+    .rst_n              (bridge_rst_n),
     .test_se            (1'b0),
     .bus_valid          (bus_valid),
     .bus_write          (bus_write),
@@ -161,7 +198,7 @@ module apb_bridge_tb;
 
   dce_bitmap u_bitmap (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (bridge_rst_n),
     .test_mode   (1'b0),
     .test_se     (1'b0),
     .rd_req      (rd_req),
@@ -206,21 +243,32 @@ module apb_bridge_tb;
     end
   end
 
+  // A pclk_shift of 0 or more moves pclk against clk by stretching one low
+  // phase: the next rising edge comes pclk_shift + PCLK_NS / 2 after a clk edge.
+  real         pclk_shift = -1.0;
+
   initial begin
     pclk = 1'b0;
     #3.1;
     forever begin
-      #(PCLK_NS / 2.0) pclk = ~pclk;
+      #(PCLK_NS / 2.0) pclk = 1'b1;
+      #(PCLK_NS / 2.0) pclk = 1'b0;
+      if (pclk_shift >= 0.0) begin
+        @(posedge clk);
+        #(pclk_shift);
+        pclk_shift = -1.0;
+      end
     end
   end
 
   initial begin
-    #2000000;
+    #5000000;
     $display("APB BRIDGE TEST FAIL (watchdog)");
     $finish;
   end
 
   // ------------------------------------------------------------ core-side log
+  // Numbered writes carry their serial number as data
   always @(posedge clk) begin
     if (bus_valid && bus_write && bus_addr == ADDR_WATCHDOG) begin
       if (bus_wdata >= SERIALS) begin
@@ -228,6 +276,10 @@ module apb_bridge_tb;
         errors++;
       end else begin
         performed[bus_wdata]++;
+        if (performed[bus_wdata] == 1) begin
+          performed_resets[bus_wdata] = core_resets;
+          performed_time[bus_wdata]   = $realtime;
+        end
         if (performed[bus_wdata] > 1) begin
           $display("FAIL serial %0d performed %0d times", bus_wdata, performed[bus_wdata]);
           errors++;
@@ -238,6 +290,12 @@ module apb_bridge_tb;
 
   // ------------------------------------------------------------ APB master
   // result: 0 done, 1 slverr, 2 cut by presetn
+  realtime     setup_edge;
+  realtime     setup_prev_edge;
+  realtime     enable_edge;
+  int          answer_resets;
+  int          answer_waits;
+
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output int result);
     int wait_cycles;
@@ -253,8 +311,11 @@ module apb_bridge_tb;
     apb_write  = write;
     apb_addr   = addr;
     apb_wdata  = wdata;
-    resets_before = apb_resets;
+    resets_before   = apb_resets;
+    setup_edge      = pclk_edge;
+    setup_prev_edge = pclk_prev_edge;
     @(posedge pclk);
+    enable_edge = $realtime;
     #1;
     apb_enable  = 1'b1;
     wait_cycles = 0;
@@ -266,8 +327,10 @@ module apb_bridge_tb;
         break;
       end
       if (apb_ready) begin
-        rdata  = apb_rdata;
-        result = apb_slverr ? 1 : 0;
+        rdata         = apb_rdata;
+        result        = apb_slverr ? 1 : 0;
+        answer_resets = core_resets;
+        answer_waits  = wait_cycles;
         break;
       end
       wait_cycles++;
@@ -282,14 +345,28 @@ module apb_bridge_tb;
     apb_enable = 1'b0;
   endtask
 
-  // A numbered write to WATCHDOG, checked against the core-side log later
+  // A numbered write to WATCHDOG, checked against the core-side log later.
+  // A setup phase that meets the core reset, or lies in the first pclk cycle
+  // after it, must be refused at once.
   int          outcome [SERIALS];
+  int          outcome_resets [SERIALS];
+  realtime     outcome_time [SERIALS];
+  logic        refusal_due [SERIALS];
 
   task automatic numbered_write();
     logic [31:0] rdata;
     int          result;
     apb_access(1'b1, ADDR_WATCHDOG, 32'(serial), rdata, result);
-    outcome[serial] = result;
+    outcome[serial]        = result;
+    outcome_resets[serial] = answer_resets;
+    outcome_time[serial]   = $realtime;
+    refusal_due[serial]    = result != 2 && reset_fall_time < enable_edge
+                             && reset_rise_time > setup_prev_edge;
+    if (refusal_due[serial] && (result != 1 || answer_waits != 0)) begin
+      $display("FAIL serial %0d set up at %0.3f ns against a core reset from %0.3f to %0.3f ns: result %0d after %0d wait states, expected apb_slverr at once",
+               serial, setup_edge, reset_fall_time, reset_rise_time, result, answer_waits);
+      errors++;
+    end
     serial++;
     transfers++;
   endtask
@@ -392,7 +469,8 @@ module apb_bridge_tb;
 
     // Idle-only registers while busy
     pulse = '0;
-    pulse.busy = 1'b1;
+    pulse.busy       = 1'b1;
+    pulse.clone_busy = 1'b1;
     @(negedge clk);
     status = pulse;
     expect_access(1'b1, 12'h018, 32'd5, 0, 1);
@@ -464,10 +542,18 @@ module apb_bridge_tb;
   endtask
 
   // ------------------------------------------------------------ final log check
+  // A write answered with an error may have been made only if a core reset
+  // asserted after the making and before the answer, and then wiped it.
   task automatic check_log();
     for (int s = 0; s < serial; s++) begin
       if (outcome[s] == 0 && performed[s] != 1) begin
         $display("FAIL serial %0d completed but performed %0d times", s, performed[s]);
+        errors++;
+      end
+      if (outcome[s] == 1 && performed[s] != 0
+          && (refusal_due[s] || performed_resets[s] >= outcome_resets[s])) begin
+        $display("FAIL serial %0d answered apb_slverr at %0.3f ns but made at %0.3f ns, not before a core reset",
+                 s, outcome_time[s], performed_time[s]);
         errors++;
       end
     end
@@ -476,6 +562,84 @@ module apb_bridge_tb;
         $display("FAIL serial %0d performed but never issued", s);
         errors++;
       end
+    end
+  endtask
+
+  // ------------------------------------------------------------ short core resets
+  // Two back-to-back writes with one core reset pulse, placed at offset ns
+  // after a pclk edge that follows a clk edge by shift + PCLK_NS / 2. The
+  // pulse is on rst_n ahead of the core reset synchronizer, or directly on
+  // the reset of the core units. WATCHDOG is then read until the core
+  // answers, and it must hold 0 or a write that completed without error.
+  int          short_trials;
+  int          short_refused;
+  int          short_wiped;
+
+  task automatic short_reset_trial(input logic direct, input real width, input real shift,
+                                   input real offset);
+    logic [31:0] rdata;
+    int          result;
+    int          first;
+    int          tries;
+    int          errors_before;
+    logic        failed;
+
+    errors_before = errors;
+    pclk_shift    = shift;
+    wait (pclk_shift < 0.0);
+    @(posedge pclk);
+    first = serial;
+    fork
+      repeat (2) numbered_write();
+      begin
+        #(offset);
+        if (direct) begin
+          bridge_pulse_n = 1'b0;
+        end else begin
+          core_rst_n = 1'b0;
+        end
+        #(width);
+        bridge_pulse_n = 1'b1;
+        core_rst_n     = 1'b1;
+      end
+    join
+
+    tries = 0;
+    do begin
+      apb_access(1'b0, ADDR_WATCHDOG, 0, rdata, result);
+      tries++;
+    end while (result != 0 && tries < 4);
+    if (result != 0) begin
+      $display("FAIL read after a %0.1f ns core reset at %0.3f ns: result %0d", width, reset_fall_time, result);
+      errors++;
+    end else if (rdata != 0 && (rdata >= SERIALS || outcome[rdata] != 0)) begin
+      $display("FAIL WATCHDOG reads %0d after a %0.1f ns core reset at %0.3f ns, a write answered with result %0d",
+               rdata, width, reset_fall_time, rdata < SERIALS ? outcome[rdata] : -1);
+      errors++;
+    end
+
+    short_trials++;
+    failed = errors != errors_before;
+    for (int s = first; s < serial; s++) begin
+      if (outcome[s] == 1 && performed[s] != 0) begin
+        if (performed_resets[s] < outcome_resets[s]) begin
+          short_wiped++;
+        end else begin
+          failed = 1'b1;
+        end
+      end
+      if (outcome[s] == 1) begin
+        short_refused++;
+      end
+    end
+    if (failed) begin
+      $write("     trial of serials %0d and %0d: %0.1f ns pulse ", first, first + 1, width);
+      if (direct) begin
+        $write("on the core units");
+      end else begin
+        $write("on rst_n");
+      end
+      $display(" %0.1f ns after a pclk edge, pclk shift %0.2f ns", offset, shift);
     end
   endtask
 
@@ -501,11 +665,13 @@ module apb_bridge_tb;
     rd_word    = '0;
     set_req    = 1'b0;
     set_chunk  = '0;
-    core_rst_n = 1'b0;
-    presetn    = 1'b0;
+    core_rst_n     = 1'b0;
+    bridge_pulse_n = 1'b1;
+    presetn        = 1'b0;
     for (int s = 0; s < SERIALS; s++) begin
-      performed[s] = 0;
-      outcome[s]   = 2;
+      performed[s]   = 0;
+      outcome[s]     = 2;
+      refusal_due[s] = 1'b0;
     end
     #100;
     core_rst_n = 1'b1;
@@ -604,6 +770,25 @@ module apb_bridge_tb;
         errors++;
       end
     end
+
+    // Short core resets: 2 ns, one and two clk cycles, at 131 offsets over
+    // 260 ns and four pclk phases, on rst_n and directly on the core units.
+    // The shifts and offsets keep every reset edge off the clk and pclk edges,
+    // where a simulation race would stand for a recovery violation.
+    short_trials  = 0;
+    short_refused = 0;
+    short_wiped   = 0;
+    for (int direct = 0; direct < 2; direct++) begin
+      for (int cycles = 0; cycles < 3; cycles++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          for (int step = 0; step <= 130; step++) begin
+            short_reset_trial(direct[0], cycles == 0 ? 2.0 : cycles * CLK_NS, 2.25 * phase, 0.5 + 2.0 * step);
+          end
+        end
+      end
+    end
+    $display("%0d short core resets, %0d writes refused, %0d of them made before the reset",
+             short_trials, short_refused, short_wiped);
 
     // During a long core reset every access ends at once with an error
     core_rst_n = 1'b0;
