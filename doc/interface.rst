@@ -218,10 +218,11 @@ peer status, guard or framing bad   entry unrecoverable, remaining peers       E
 
 ERR_FRAME_HOST is set for every host sector with a framing error, also when
 MIRROR is 0 drops it. ERR_HOST_GUARD is set only for a correctly framed host
-sector that is sent to the spare. After an early ``peer_last`` the peer stream
-pauses four cycles. A source sector that is good has status 0, a guard equal
-to the CRC of its data and correct framing. A source sector that fails in any
-other way goes to rebuild and sets no STATUS bit of its own.
+sector that is sent to the spare. After an early ``peer_last`` the engine
+takes no peer beat from its port buffer for four cycles, and the port accepts
+at most two beats in that time. A source sector that is good has status 0, a
+guard equal to the CRC of its data and correct framing. A source sector that
+fails in any other way goes to rebuild and sets no STATUS bit of its own.
 
 2.2 Spare sector contents
 -------------------------
@@ -249,19 +250,22 @@ sector and are passed through otherwise. ``spw_lba`` is the clone LBA
 3.1 Access rules
 ----------------
 
-Registers are 32 bits wide at word-aligned byte addresses and live in the
-core domain. An unmapped or unaligned address gets ``apb_slverr`` with read
-data 0. A write to a read-only register gets ``apb_slverr`` and has no
-effect. An idle-only write while STATUS.BUSY is 1 gets ``apb_slverr`` and has
-no effect. Unused bits read 0 and ignore writes. Every access is answered one
-core cycle after it is made, except bitmap accesses, which wait for the
-bitmap (section 3.5), and aligned reads of BIST_SIG (0x080 to 0x0BC), which
-are answered exactly three core cycles after they are made. Only such a read
-loads the two register stages of the signature read ("Troutdale-DCE
-Specification", section "Memory BIST"). An unaligned read inside 0x080 to
-0x0BF is answered once, one core cycle after it is made, with
-``apb_slverr`` and read data 0. It does not load the stages, so no second
-response follows it. The register map is listed below.
+Registers are 32 bits wide at word-aligned byte addresses and live in the core
+domain. An unmapped or unaligned address gets ``apb_slverr`` with read data 0.
+A write to a read-only register gets ``apb_slverr`` and has no effect. An
+idle-only write gets ``apb_slverr`` and has no effect while clone work is in
+flight, that is while CLONE is 1, the table is not empty, a release sector is
+in the release unit, granted or on the spare stream, a bitmap clear runs or
+BIST runs. Host sectors, mirrored or dropped, never refuse an idle-only write.
+Unused bits read 0 and ignore writes. Every access is answered one core cycle
+after it is made, except bitmap accesses, which wait for the bitmap (section
+3.5), and aligned reads of BIST_SIG (0x080 to 0x0BC), which are answered
+exactly three core cycles after they are made. Only such a read loads the two
+register stages of the signature read ("Troutdale-DCE Specification", section
+"Memory BIST"). An unaligned read inside 0x080 to 0x0BF is answered once, one
+core cycle after it is made, with ``apb_slverr`` and read data 0. It does not
+load the stages, so no second response follows it. The register map is listed
+below.
 
 ========  ==================  ===========  ===========  =======================
 Address   Name                Access       Reset        Fields
@@ -282,6 +286,7 @@ Address   Name                Access       Reset        Fields
 0x02C     PROGRESS            ro           0x0          [19:0] entries retired
 0x030     CNT_DIRECT          ro           0x0          direct sectors sent
 0x034     CNT_REBUILT         ro           0x0          rebuilt sectors sent
+                                                        without ``spw_err``
 0x038     CNT_UNRECOVERABLE   ro           0x0          sent with ``spw_err``
                                                         from rebuild
 0x03C     CNT_HOST            ro           0x0          host sectors sent
@@ -301,11 +306,11 @@ to 0x0AC                                                macros 0 to 11
                                                         [7:0] TABLE_DEPTH
 ========  ==================  ===========  ===========  =======================
 
-A write of WINDOW_CHUNKS above 65,536, or of PEERS outside 2 to 15, gets
-``apb_slverr`` and has no effect. The counters are 32 bits, wrap, and are
-cleared by a core reset and by a restart of the window, as is PROGRESS.
-PROGRESS counts retired entries, stale ones included, so a finished window
-reads 8 times the chunks that were not skipped.
+A write of WINDOW_CHUNKS whose 32-bit value is above 65,536, or of PEERS whose
+value is outside 2 to 15, gets ``apb_slverr`` and has no effect. The counters
+are 32 bits, wrap, and are cleared by a core reset and by a restart of the
+window, as is PROGRESS. PROGRESS counts retired entries, stale ones included,
+so a finished window reads 8 times the chunks that were not skipped.
 
 The macros are numbered as follows: 0 to 3 are stripe bank 0, slices 0 to 3
 (slice s holds data bits 32s+31 to 32s), 4 to 7 are stripe bank 1, 8 to 11
@@ -323,7 +328,8 @@ Bit    Field         Function
                      the window are checked against the table
 1      CLONE         1 runs the sweep, 0 pauses it. Cleared by the engine when
                      DONE is set. 0 to 1 restarts at offset 0 when DONE is 1
-                     or a window register was written, else resumes
+                     or WINDOW_BASE_LO, WINDOW_BASE_HI or WINDOW_CHUNKS was
+                     written, else resumes
 2      BITMAP_CLEAR  write 1 to clear both bitmap macros, idle-only, reads 1
                      while the clear runs (512 cycles)
 3      BIST_START    write 1 to start BIST, ``apb_slverr`` unless
@@ -340,8 +346,11 @@ it set.
 =====  ==================  ====================================================
 Bit    Field               Set by
 =====  ==================  ====================================================
-0      BUSY                CLONE, a non-empty table, a release or host sector
-                           on the spare stream, a bitmap clear, or BIST running
+0      BUSY                clone work in flight (section 3.1), or a mirrored
+                           host sector from its first beat leaving the port
+                           buffer until its last beat is taken on the spare
+                           stream. Host sectors dropped with MIRROR 0 never
+                           set it
 1      DONE                end of window, cleared by a restart
 2      BIST_READY          engine drained in BIST mode
 8      ERR_SRC_ORPHAN      source sector with no request outstanding
@@ -350,17 +359,16 @@ Bit    Field               Set by
 11     ERR_FRAME_PEER      framing error on ``peer_``
 12     ERR_FRAME_HOST      framing error on ``host_``
 13     ERR_HOST_GUARD      host sector with a bad guard
-14     ERR_UNRECOVERABLE   rebuilt sector sent with ``spw_err``
-15     ERR_WATCHDOG        head entry unretired for WATCHDOG cycles
+14     ERR_UNRECOVERABLE   unrecoverable sector sent with ``spw_err``
+15     ERR_WATCHDOG        head entry unretired for at least WATCHDOG cycles
 16     ERR_BIST_ABORT      ``bist_mode`` rose while busy
 =====  ==================  ====================================================
 
 IRQ_STATUS.DONE is set with DONE, IRQ_STATUS.ERROR when any sticky error bit
-goes from 0 to 1, and IRQ_STATUS.BIST_DONE when a BIST run ends. The status
-pins are registered, one core cycle after the register bits they follow.
-STATUS writes never get an error, and only bits 16 to 8 act.
-``stat_irq`` is 1 while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is
-set.
+goes from 0 to 1, and IRQ_STATUS.BIST_DONE when BIST_STATUS.DONE is set. The
+status pins are registered, one core cycle after the register bits they
+follow. STATUS writes never get an error, and only bits 16 to 8 act.
+``stat_irq`` is 1 while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is set.
 
 3.4 BIST_STATUS
 ---------------
@@ -469,8 +477,9 @@ accumulate write and release read         both go ahead, in different slots
 release on one bank, peers on the other   both go ahead
 peer for a slot whose count is complete   dropped as a peer for an idle slot
 accumulate read of a word whose write     never in one cycle. After a short
-is still in the pipeline                  peer the peer stream pauses until
-                                          its writes have landed
+is still in the pipeline                  peer the engine takes no peer beat
+                                          until its writes have landed
+                                          (section 2.1)
 ========================================  =====================================
 
 A slot is ready for release only after the last write of its last peer, and
@@ -495,7 +504,7 @@ APB write and set or sweep read         cannot meet, the write is idle-only
 clear and any other request             clear first, over all 512 words. A
                                         sweep or APB read waits for its end and
                                         returns 0
-APB write during a clear                ``apb_slverr``, no effect (busy)
+APB write during a clear                ``apb_slverr``, no effect (idle-only)
 ======================================  =======================================
 
 4.4 APB against the engine
@@ -509,10 +518,12 @@ listed below.
 ======================================  =======================================
 Case                                    Outcome
 ======================================  =======================================
-window or PEERS write while busy        ``apb_slverr``, no effect
+window or PEERS write while clone work  ``apb_slverr``, no effect
+is in flight (section 3.1)
 CLONE 1 to 0 while running              sweep stops allocating, entries in
                                         flight complete, BUSY stays 1 until
-                                        the table is empty
+                                        the table is empty and the last
+                                        clone sector has been sent
 CLONE 0 to 1                            restart or resume (section 3.2)
 MIRROR written mid host sector          the sector keeps the value sampled
                                         when its first beat leaves the port
@@ -520,18 +531,21 @@ MIRROR written mid host sector          the sector keeps the value sampled
 REBUILD_APP_TAG written mid release     beat 32 carries the value held when
                                         it is loaded into the spare register
 WATCHDOG written                        compared from the next cycle, the
-                                        count of the head entry continues
+                                        count of the head entry continues. A
+                                        value at or below the count sets
+                                        ERR_WATCHDOG two cycles after the
+                                        write
 w1c of a sticky bit set in the same     bit stays set, IRQ_STATUS.ERROR set
 cycle                                   only if the bit was 0 before
-CTRL write in the cycle DONE clears     the write wins
-CLONE
+CTRL write in the cycle DONE clears     the write wins, and a write of
+CLONE                                   CLONE 1 restarts the window
 CTRL write with BITMAP_CLEAR while      ``apb_slverr``, the whole write has no
-busy, or BIST_START refused             effect
+clone work is in flight, or BIST_START  effect
+refused
 counter read and its event in one       order free, the read returns either
 cycle                                   value and no event is lost
 counter clear at restart and an event   the counter is cleared and the event
                                         is not counted
-BITMAP_CLEAR while busy                 ``apb_slverr``, no effect
 BIST_START while not BIST_READY, or     ``apb_slverr``, no effect
 while BIST runs
 ======================================  =======================================
@@ -553,7 +567,10 @@ Case                                    Outcome
 ``rst_n`` during an APB access          access completes with ``apb_slverr``,
                                         read data 0. A write may or may not
                                         have been made
-APB access while ``rst_n`` active       completes at once with ``apb_slverr``
+APB access while ``rst_n`` active       completes at once with ``apb_slverr``,
+                                        not made. An access sees the reset
+                                        from the first pclk edge after
+                                        ``rst_n`` falls
 ``presetn`` in mid access               clone goes on. The access is made at
                                         most once, and no access is created or
                                         repeated
@@ -574,8 +591,9 @@ rises                                   at the first edge at which its ready
 APB access in the first pclk cycle      held with wait states until request
 after ``presetn`` rises                 and acknowledge are both low, then
                                         made once
-APB access starting within 2 core and   ``apb_slverr`` at once, not made, as
-3 pclk edges after ``rst_n`` rises      while the reset is active
+APB access starting within 2 core       ``apb_slverr`` at once, not made, as
+edges and 2 to 3 pclk edges after       while the reset is active
+``rst_n`` rises
 APB access after that                   made once
 ======================================  =======================================
 
@@ -597,10 +615,17 @@ rises mid sector on ``src_`` or         sector completes, requests already
 ``peer_``                               presented are answered, then the clone
                                         state is discarded
 rises mid sector on ``spw_``            sector completes, no new one starts
-rises mid sector on ``host_``           host sector completes and is sent,
-                                        the stream stops at the boundary
+rises mid sector on ``host_``, or as    host sector completes and is sent
+a host sector's first beat is taken     before BIST_READY, the stream stops
+                                        at the boundary
 rises while busy                        ERR_BIST_ABORT and IRQ_STATUS.ERROR
                                         set when drained
+falls before BIST_READY                 the drain stops and the clone goes
+                                        on. A source sector dropped in the
+                                        drain goes to rebuild, no abort bit
+falls in the cycle that discards the    the clone state is discarded and CLONE
+clone state                             reads 0 as at BIST entry, BIST_READY
+                                        is not set
 while 1 and drained                     every ready and request valid 0.
                                         A CTRL write sets MIRROR, CLONE
                                         stays 0

@@ -54,8 +54,9 @@ at 1 from the first window until the spare replaces the member.
 
 ``CTRL.CLONE`` is a level. Clearing it pauses the sweep while the entries in
 flight complete, and setting it again resumes at ``SWEEP_POS``. Setting CLONE
-when DONE is 1, or after any write of a window register, restarts the sweep at
-offset 0 and clears DONE, the progress register and the counters.
+when DONE is 1, or after a write of WINDOW_BASE_LO, WINDOW_BASE_HI or
+WINDOW_CHUNKS, restarts the sweep at offset 0 and clears DONE, the progress
+register and the counters.
 
 1.2 Source sectors
 ------------------
@@ -126,9 +127,8 @@ with the timing of section 5.3. Seven sectors normally stream between two
 eighth sectors, far longer than the wait, so the interlock holds an entry
 only when sectors 0 to 6 of its chunk were all retired stale. Until its grant
 the held entry is an ordinary head entry. A host write can still make it
-stale, and it then counts in CNT_HOST_HIT and retires unwritten. If the
-release unit is halted for BIST during the wait (section 8.2), the entry is
-not sent.
+stale, and it then counts in CNT_HOST_HIT and retires unwritten. While the
+release unit is halted for BIST (section 8.2), the entry is not sent.
 
 1.5 Host writes
 ---------------
@@ -166,13 +166,14 @@ bit is pending, and it requests its bit as it retires. An eighth sector that
 is written waits at the head under the chunk interlock of section 1.4
 instead, so no two chunk bits are ever pending together.
 
-DONE is set when three conditions hold together: the sweep has passed the last
-chunk, the table is empty, and no clone sector is on the spare stream. CLONE
-then clears itself and ``IRQ_STATUS.DONE`` is set. The rule does not depend on
-how the last chunk ended, so a last chunk that was skipped by the bitmap, or
-whose sectors were all retired stale, still ends the window. A window of 0
-chunks is DONE within a few cycles of setting CLONE, after the start wait of
-section 1.7.
+DONE is set, while CLONE is 1, when three conditions hold together: the sweep
+has passed the last chunk, the table is empty, and no clone sector is on the
+spare stream. CLONE then clears itself and ``IRQ_STATUS.DONE`` is set. A
+window paused after its last allocation sets DONE when CLONE is set again. The
+rule does not depend on how the last chunk ended, so a last chunk that was
+skipped by the bitmap, or whose sectors were all retired stale, still ends the
+window. A window of 0 chunks is DONE within a few cycles of setting CLONE,
+after the start wait of section 1.7.
 
 1.7 Errors and special cases
 ----------------------------
@@ -191,16 +192,20 @@ the drive port logic records the spare LBA as unreadable. The table hit
 stands, because the source drive already holds the same host data, so a
 re-read could only return it again.
 
-A head entry that stays unretired for ``WATCHDOG`` cycles sets a sticky
-error and the error interrupt, once per head entry.
+A head entry that has been unretired for at least ``WATCHDOG`` cycles sets a
+sticky error and the error interrupt, once per head entry. The count starts at
+the edge at which the entry becomes head, and STATUS.ERR_WATCHDOG is set
+WATCHDOG + 2 cycles later, ``stat_error`` one cycle after it.
 
 A host write converted with the old window registers must not be checked
 against entries of a new window, because its offset would then match a
 sector of the next window at another LBA and cancel it. The window registers
-are writable only while the engine is idle, and after a start the sweep
-allocates its first entry only when the host transport holds no write that
-was converted before the start. The sweep waits five cycles after a start,
-longer than the three transport stages of section 6.3.
+are writable only while no clone work is in flight ("Troutdale-DCE
+Interface", section "Access rules"), so host writes can be in the transport
+while firmware programs the next window. After a start the sweep allocates its
+first entry only when the transport holds no write that was converted before
+the start. It waits five cycles, longer than the three transport stages of
+section 6.3.
 
 
 2 Interface rules
@@ -459,8 +464,8 @@ two-flop synchronizer. The pclk half then completes the access with
 request and acknowledge are both low. The held data are stable for at least
 two destination cycles before they are sampled, so they need no
 synchronizer. The bridge forwards an access in its setup phase, and
-``apb_ready`` comes 7 to 8 pclk cycles after the setup phase, about one more
-for the bitmap data registers and up to one more for the BIST signature
+``apb_ready`` comes 5 to 8 pclk cycles after the setup phase, up to 11 for the
+bitmap data registers outside a clear and up to 9 for the BIST signature
 registers, which are answered two core cycles late (section 9.2). A bitmap
 access during BITMAP_CLEAR waits for the clear, up to 512 core cycles.
 
@@ -510,9 +515,10 @@ Its LBA may lie in an earlier window, which the next clone does not cover,
 so firmware starts the clone of the drive again from its first window after
 a core reset, with MIRROR at 1 throughout.
 
-For APB the core counts as in reset until the release has passed the
-synchronizer into the pclk domain, 2 core edges and 2 to 3 pclk edges after
-``rst_n`` rises. An access that starts in that time completes at once with
+For APB the core counts as in reset from the first pclk edge after ``rst_n``
+falls, however short the pulse, until the release has passed the synchronizer
+into the pclk domain, 2 core edges and 2 to 3 pclk edges after ``rst_n``
+rises. An access that starts in that time completes at once with
 ``apb_slverr`` and is not made. An access waiting for the core when the reset
 asserts completes with ``apb_slverr``, and its request stays up until the core
 half answers it after the reset. The core half does not make a request that
@@ -574,23 +580,32 @@ scan clock together with the shift paths. No capture path is left untimed.
 ------------------------
 
 ``bist_mode`` is synchronized into the core domain. When it rises, the sweep
-stops allocating and the rebuild unit stops presenting new ``rreq_``
-requests, a request already presented being completed. The release unit
-requests no new grant, and the host stream stops at its next sector boundary.
-The engine keeps accepting ``src_`` and ``peer_`` until every source and
-rebuild request has been answered. A source sector that finds no free
-reorder slot during the drain is accepted and dropped, because the release
-unit no longer frees slots and its entry is about to be discarded. Sectors
-already granted the spare stream finish, and while the release unit is
-halted the arbiter grants every host request, so host sectors already
-accepted are still sent and no host write is lost. The clone state is then
-discarded as by ``rst_n``: table, slots, sweep position and CLONE. The
-configuration registers are kept, and so are the counters and PROGRESS.
-After BIST, firmware writes the window registers again before it sets
-CLONE, which makes that start a restart and clears the counters and
-PROGRESS (section 1.1). ``STATUS.ERR_BIST_ABORT`` is set if the
-engine was busy, and ``STATUS.BIST_READY`` is set. From then on all readies
-and request valids are 0 until ``bist_mode`` falls.
+stops allocating and the rebuild unit stops presenting new ``rreq_`` requests,
+a request already presented being completed. The release unit requests no new
+grant, and the host stream stops at its next sector boundary. The engine keeps
+accepting ``src_`` and ``peer_`` until every source and rebuild request has
+been answered. A source sector that finds no free reorder slot during the
+drain is accepted and dropped, because the release unit no longer frees slots.
+It completes its entry as a failed read, so the next sector is matched to the
+next entry. Sectors already granted the spare stream finish, and while the
+release unit is halted the arbiter grants every host request, so host sectors
+already accepted, including one whose first beat is taken as ``bist_mode``
+rises, are still sent and no host write is lost. The drain ends only when
+every port (``src_``, ``peer_`` and ``host_``) is closed at a sector boundary
+and every buffer is empty, so no beat is transferred in the cycle in which the
+clone state is discarded. The clone state is then discarded as by ``rst_n``:
+table, slots, sweep position and CLONE. The configuration registers are kept,
+and so are the counters and PROGRESS. After BIST, firmware writes the window
+registers again before it sets CLONE, which makes that start a restart and
+clears the counters and PROGRESS (section 1.1). ``STATUS.ERR_BIST_ABORT`` is
+set if the engine was busy, and ``STATUS.BIST_READY`` is set. From then on all
+readies and request valids are 0 until ``bist_mode`` falls.
+
+If ``bist_mode`` falls before BIST_READY, the drain stops and the clone goes
+on. An entry whose source sector was dropped in the drain is rebuilt from the
+peers, so every spare sector carries the data of its own LBA. If it falls in
+the cycle in which the clone state is discarded, the discard stands and CLONE
+reads 0 as at BIST entry, but BIST_READY is not set.
 
 The drain is what keeps an answer to an old request from being matched to a
 new entry after BIST, because the drive port logic may still answer requests
@@ -1011,8 +1026,9 @@ record.
 
 Clock trunk nets above the leaf buffers are routed at twice the minimum width
 for the 15-year lifetime, 0.40 um on Metal5 and 3.28 um on TopMetal1. A
-non-default rule of double width and spacing is assigned to the trunk nets,
-since the clock tree tool's own root rule doubles only the spacing.
+non-default rule of double width, at the layer's own spacing, is assigned to
+the trunk nets, since the clock tree tool's own root rule doubles only the
+spacing.
 
 The width rule holds up to the pins. A cell pin cannot take a wire of double
 width, so the detailed router enters each pin of a rule net at the default
@@ -1495,6 +1511,8 @@ Target                       Check
 ``make check-em``            supply wires and vias within 60% of the LEF DC limit
                              at the currents of the IR run
 ``make check-trunk``         clock trunk nets at twice minimum width
+``make check-margins``       sign-off's worst setup at slow and hold at fast, in
+                             every mode, against the margins of section 13.6
 ``make test-crc``            CRC-16 check value and random beats against a
                              byte-serial reference
 ``make test-primitive``      both signature polynomials primitive
