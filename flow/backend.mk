@@ -81,7 +81,9 @@ $(BACKEND_ROUTED_ODB): $(BACKEND_GRT_ODB) $(BACKEND_DRT_HOOKS)
 # 10 endpoints to -0.009 ns at 1, in about 50 minutes at 4 threads.
 # A third round re-taps the SRAM clock advance buffers (ECO_ADVANCE_RETAP_ROUND
 # below, runs/signoff-11.rst).
-ECO_ROUNDS ?= 3
+# A fourth round repairs what the third one's re-tap and route changed,
+# shift hold included (flow/eco_shift_hold.tcl), before the final report.
+ECO_ROUNDS ?= 4
 # SRAM clock advance buffers of macros whose read paths come within this
 # margin (ns) of a setup miss go to sg13g2_buf_8 (flow/finish_eco.tcl). In
 # a third ECO round on signoff-09's database it took reorder slice 0's read
@@ -98,6 +100,12 @@ export ECO_ADVANCE_MARGIN ?= 0.1
 # 0 turns the setup sizing off.
 export ECO_SETUP_MARGIN ?= 0.11
 export ECO_HOLD_MARGIN  ?= 0.17
+# Shift hold is timed on the round's extraction alone, with no repair
+# estimate, so its margin is sign-off's 0.05 ns plus the extraction's
+# 0.056 ns above sign-off. The paths that only shift uses get delay cells
+# on at most ECO_SHIFT_PIN_LIMIT pins a round (flow/eco_shift_hold.tcl).
+export ECO_SHIFT_HOLD_MARGIN ?= 0.11
+export ECO_SHIFT_PIN_LIMIT   ?= 400
 # An SRAM clock advance buffer whose macro's read paths come within
 # ECO_ADVANCE_MARGIN is entered again at the clock input of the gate above
 # its capture flops (flow/finish_eco.tcl). Two ECO rounds with it on the
@@ -118,10 +126,12 @@ export ECO_ADVANCE_RETAP_ROUND ?= 3
 # (runs/backend-17-mixed-nets-eco.rst).
 ECO_MARKER_RETRIES ?= 0
 
-$(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl flow/finish_names.tcl flow/antenna_threads.tcl $(FLOW_OUT)/dce_flow.sdc
+$(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl flow/eco_shift_hold.tcl flow/finish_names.tcl flow/antenna_threads.tcl \
+                    $(FLOW_OUT)/dce_flow.sdc constraints/shift.sdc
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  ECO_ROUND=$$round ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_extract && \
+	  ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_shift && \
 	  ECO_ROUND=$$round ECO_STEP=repair ECO_MARKER_RETRIES=$(ECO_MARKER_RETRIES) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$round && \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb || exit 1; \
 	done

@@ -95,7 +95,16 @@ if {$::env(ECO_STEP) ne "route"} {
       set clean_setup $::env($margin)
     }
   }
-  if {[worst_slack -max] >= $clean_setup && [worst_slack -min] >= $::env(ECO_HOLD_MARGIN)} {
+  # Shift hold misses from this round's shift session (flow/eco_shift_hold.tcl)
+  set shift_pins {}
+  set channel [open $results/5_4_eco$::env(ECO_ROUND)_shift_pins.txt r]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] ne ""} { lappend shift_pins $line }
+  }
+  close $channel
+
+  if {[worst_slack -max] >= $clean_setup && [worst_slack -min] >= $::env(ECO_HOLD_MARGIN)
+      && [llength $shift_pins] == 0} {
     utl::info FLW 962 "ECO: no setup or hold miss on extracted parasitics, no edit"
     orfs_write_db $results/5_route.odb
     orfs_write_sdc $results/5_route.sdc
@@ -473,6 +482,37 @@ if {$::env(ECO_STEP) ne "route"} {
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+  # ------------------------------------------------------------ shift hold
+  # Each listed pin is used only in shift, so its delay cells cost func
+  # nothing. A delay cell gives 0.29 ns at fast, so one is placed for each
+  # 0.25 ns under ECO_SHIFT_HOLD_MARGIN, four at most.
+  set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set shift_delays 0
+  foreach line $shift_pins {
+    # cell names keep their escaped brackets, so the line is not read as a list
+    regexp {^(.*) (\S+) (\S+)$} $line -> inst_name term_name slack
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 943 "ECO shift: no cell $inst_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    set count [expr {min(4, max(1, int(ceil(($::env(ECO_SHIFT_HOLD_MARGIN) - $slack) / 0.25))))}]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set name eco$::env(ECO_ROUND)_shift_[$inst getId]_${term_name}_$k
+      set delay [odb::dbInst_create $block $delay_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$delay findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      [$delay findITerm X] connect $net
+      $iterm connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      incr shift_delays
+    }
+  }
+  utl::info FLW 944 "ECO: $shift_delays delay cells on [llength $shift_pins] shift-only pins under the hold margin"
 
   # A hold buffer goes on the flop's output net, which a held flop refuses
   # (RSZ-3009), so the hold is released first
