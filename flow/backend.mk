@@ -44,24 +44,33 @@ $(BACKEND_CTS_ODB): $(PLACED_ODB) $(BACKEND_CTS_HOOKS) $(FLOW_OUT)/dce_flow.sdc
 # it, and on the release build of 5c4e1d1, with 8 gcells of overflow left
 # for the detailed router, the stock step's parasitics estimate after its
 # antenna repair found no global route (EST-0005).
-# A global route that stops on a trunk net (GRT-0183) puts it on the list
-# of trunk rules dropped (flow/route_layers.tcl) and runs again; the list
-# belongs to one tree and goes with it. The repair session routes the whole
-# design again and is retried the same way (the build of 04c57b9 stopped
-# there on clknet_3_1_0_u_src_ingress.stage_clk).
+# A global route that stops on a trunk net (GRT-0183) puts it on a list
+# (flow/route_layers.tcl) and runs again. The global router then sees the
+# listed nets without their trunk rule, but they keep it in the database, so
+# the detailed router draws them at double width. The list belongs to one
+# tree and goes with it. The repair session routes the whole design again
+# and is retried the same way (the build of 04c57b9 stopped there on
+# clknet_3_1_0_u_src_ingress.stage_clk). A session that fails without a new
+# net on the list fails the stage.
+BACKEND_TRUNK_LIST := $(FLOW_RESULTS)/trunk_rule_dropped.txt
+
 $(BACKEND_GRT_ODB): $(BACKEND_CTS_ODB) $(BACKEND_GRT_HOOKS)
 	$(ORFS) clean_route
 	for attempt in 1 2 3 4 5 6; do \
-	  before=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
+	  before=$$(cat $(BACKEND_TRUNK_LIST) 2>/dev/null | wc -l); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt && break; \
-	  after=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
-	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
+	  after=$$(cat $(BACKEND_TRUNK_LIST) 2>/dev/null | wc -l); \
+	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then \
+	    echo "global route failed on attempt $$attempt, no new net on $(BACKEND_TRUNK_LIST)"; exit 1; \
+	  fi; \
 	done
 	for attempt in 1 2 3 4 5 6; do \
-	  before=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
+	  before=$$(cat $(BACKEND_TRUNK_LIST) 2>/dev/null | wc -l); \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && break; \
-	  after=$$(cat $(FLOW_RESULTS)/trunk_rule_dropped.txt 2>/dev/null | wc -l); \
-	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then exit 1; fi; \
+	  after=$$(cat $(BACKEND_TRUNK_LIST) 2>/dev/null | wc -l); \
+	  if [ $$after -eq $$before ] || [ $$attempt -eq 6 ]; then \
+	    echo "global route repair failed on attempt $$attempt, no new net on $(BACKEND_TRUNK_LIST)"; exit 1; \
+	  fi; \
 	done
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 

@@ -26,21 +26,48 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # ------------------------------------------------------------ heap underflow on trunk nets
 # The global router can stop with GRT-0183 (heap underflow in its 3D maze
-# routing) on a clock net that carries the trunk rule, after congestion has
-# made it give up the rule on other nets (GRT-0273), and a second call in
-# the same session stops with GRT-0171. The stopped net is written to a list
-# and the stage fails; flow/backend.mk then runs it again, and the nets on
-# the list lose the rule here first. The trunk width check lists them.
-set dropped_list [file join $::env(RESULTS_DIR) trunk_rule_dropped.txt]
-if {[file exists $dropped_list]} {
-  set channel [open $dropped_list]
-  foreach name [split [string trim [read $channel]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { utl::error FLW 976 "no net $name on the list of trunk rules dropped" }
-    $net setNonDefaultRule NULL
-    utl::warn FLW 977 "trunk rule removed from $name, on which an earlier global route stopped"
-  }
+# routing) on a clock net that carries the trunk rule, when its 3D search
+# finds no path with room for the rule, and a second call in the same
+# session stops with GRT-0171. The stopped net is written to a list and the
+# stage fails; flow/backend.mk then runs it again.
+# A net on the list keeps its rule in the database. Only the router sees it
+# without the rule, for the length of each call, and gives it a guide of one
+# track, as it does itself for a net whose rule it gives up (GRT-0273). The
+# detailed router reads the rule from the net and draws the trunk at double
+# width inside that guide. A second stop on a listed net fails the stage.
+set ::trunk_rule_list [file join $::env(RESULTS_DIR) trunk_rule_dropped.txt]
+if {![info exists ::trunk_rule_held]} { set ::trunk_rule_held {} }
+
+proc trunk_rule_listed {} {
+  if {![file exists $::trunk_rule_list]} { return {} }
+  set channel [open $::trunk_rule_list]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
   close $channel
+  return [lsearch -all -inline -not -exact $names ""]
+}
+
+proc trunk_rule_release {} {
+  set block [ord::get_db_block]
+  foreach name [trunk_rule_listed] {
+    if {[dict exists $::trunk_rule_held $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 976 "no net $name from the list of trunk nets routed without their rule" }
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} { utl::error FLW 977 "trunk net $name on the list has no rule to keep" }
+    dict set ::trunk_rule_held $name $rule
+    $net setNonDefaultRule NULL
+  }
+  return [dict size $::trunk_rule_held]
+}
+
+proc trunk_rule_restore {} {
+  set block [ord::get_db_block]
+  dict for {name rule} $::trunk_rule_held {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  set restored [dict size $::trunk_rule_held]
+  set ::trunk_rule_held {}
+  return $restored
 }
 
 if {[info commands ::global_route_stock] eq ""} {
@@ -52,16 +79,27 @@ if {[info commands ::global_route_stock] eq ""} {
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
+
+    # The global-route and repair sessions hold the listed nets throughout
+    set own_hold [expr {[dict size $::trunk_rule_held] == 0}]
+    if {$own_hold} { trunk_rule_release }
     set log [file join $::env(LOG_DIR) global_route_attempt.log]
-    if {![catch {tee -file $log [list ::global_route_stock {*}$args]} error]} { return }
+    set failed [catch {tee -file $log [list ::global_route_stock {*}$args]} error]
+    if {$own_hold} { trunk_rule_restore }
+    if {!$failed} { return }
+
     set channel [open $log]
     set text [read $channel]
     close $channel
-    if {[regexp {GRT-0183\] Net (\S+):} $text -> name] && [[ord::get_db_block] findNet $name] ne "NULL"} {
-      set channel [open [file join $::env(RESULTS_DIR) trunk_rule_dropped.txt] a]
+    if {![regexp {GRT-0183\] Net (\S+):} $text -> name]} { error $error }
+    set net [[ord::get_db_block] findNet $name]
+    if {$name in [trunk_rule_listed]} {
+      utl::warn FLW 935 "global route stopped again on $name (GRT-0183), although the router saw it without its trunk rule"
+    } elseif {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      set channel [open $::trunk_rule_list a]
       puts $channel $name
       close $channel
-      utl::warn FLW 975 "global route stopped on $name (GRT-0183); it goes on the list of trunk rules dropped"
+      utl::warn FLW 975 "global route stopped on $name (GRT-0183); the next attempt routes it without its trunk rule, which it keeps for the detailed route"
     }
     error $error
   }

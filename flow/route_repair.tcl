@@ -14,6 +14,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Layers, capacity and the trunk rule of the global route. The repairs
+# route the nets that they change, so the trunk nets on which a global
+# route stopped go without their rule for the whole session and get it
+# back before the database is written (flow/route_layers.tcl).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+utl::info FLW 924 "route_repair: [trunk_rule_release] trunk nets routed without their rule in this session"
+
 # A slew limit of 1.0 ns for the repair, below the library's 2.51 ns. In
 # signoff-08 the worst path (u_peer_ingress.read_pointer to crc[15], -1.012
 # ns after this stage, -0.888 ns extracted) ran through two sg13g2_xnor2_1
@@ -39,7 +47,6 @@ detailed_placement
 # The incremental route stopped on a wrapped edge count after this repair
 # (GRT-0228, usage 65535 against 3400, with about 900 cells changed), so the
 # whole design is routed again with the stage's own settings.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Later passes. Each full route gives some nets new detours, so the passes
@@ -92,6 +99,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+utl::info FLW 925 "route_repair: trunk rule back on [trunk_rule_restore] nets"
 file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

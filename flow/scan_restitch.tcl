@@ -30,6 +30,99 @@ proc restitch_port_net {port_name} {
   return $net
 }
 
+# ------------------------------------------------------------ scan port buffers
+# Timing-driven placement rebuffers long port nets and can put a repair
+# buffer (wire*, place*) in place of a port's own buffer. On the placement
+# of signoff-13, scan_in[2] and scan_in[3] fed wire25315 and wire14175 in
+# place of input9197 and input9198, the cut left both without loads, and the
+# cleanup removed them with the old links, so the first flops went onto the
+# ports. A buffer fed from a port is therefore kept, a scan port's buffer is
+# found by its place on the net and added where none is left, and it stands
+# at the port's pin.
+proc restitch_at_pin {inst port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc restitch_new_buffer {port_name} {
+  set block [ord::get_db_block]
+  set name "[string map {\[ _ \] {}} $port_name]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  [$buffer findITerm X] connect [odb::dbNet_create $block ${name}_net]
+  utl::info FLW 926 "scan_restitch: $port_name had no buffer of its own, $name added"
+  return $buffer
+}
+
+# The net below the buffer of a scan input
+proc restitch_scan_input {port_name} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set net [$port getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [restitch_is_buffer [[lindex $loads 0] getInst]]} {
+    set buffer [[lindex $loads 0] getInst]
+  } else {
+    set buffer [restitch_new_buffer $port_name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+    }
+    [$buffer findITerm A] connect $net
+  }
+  restitch_at_pin $buffer $port
+  return [[$buffer findITerm X] getNet]
+}
+
+# The buffer of a scan output takes the chain's last flop
+proc restitch_scan_output {port_name net} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set driver NULL
+  if {[$port getNet] ne "NULL"} { set driver [[$port getNet] getFirstOutput] }
+  if {$driver ne "NULL" && [restitch_is_buffer [$driver getInst]]} {
+    set buffer [$driver getInst]
+    [$buffer findITerm A] disconnect
+  } else {
+    set buffer [restitch_new_buffer $port_name]
+    $port disconnect
+    $port connect [[$buffer findITerm X] getNet]
+  }
+  [$buffer findITerm A] connect $net
+  restitch_at_pin $buffer $port
+}
+
+# Buffers and delay cells that drive nothing, other than a port's own
+proc restitch_remove_idle {} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set dangling {}
+    foreach inst [$block getInsts] {
+      if {![restitch_is_buffer $inst] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL" && [llength [$input getBTerms]] > 0} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} {
+        lappend dangling $inst NULL
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} continue
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} { lappend dangling $inst $net }
+    }
+    if {[llength $dangling] == 0} break
+    foreach {inst net} $dangling {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # ------------------------------------------------------------ cut the chains
 set cut 0
 foreach inst [$block getInsts] {
@@ -38,37 +131,15 @@ foreach inst [$block getInsts] {
   incr cut
 }
 
-# Buffers and delay cells left driving nothing, from the old links. The test
-# trees are still held from placement, so they are freed first.
+# The links' old buffers and delay cells. The test trees are still held
+# from placement, so they are freed first.
 foreach inst [$block getInsts] {
   if {[regexp {^(test_se|test_mode)_tree_} [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 foreach net [$block getNets] {
   if {[regexp {^(test_se|test_mode)_tree_} [$net getName]]} { $net setDoNotTouch 0 }
 }
-set removed 0
-for {set pass 0} {$pass < 20} {incr pass} {
-  set dangling {}
-  foreach inst [$block getInsts] {
-    if {![restitch_is_buffer $inst] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
-    # the ports' own buffers stay (in signoff-07 five scan_in buffers went)
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-      lappend dangling $inst NULL
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} continue
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 0} { lappend dangling $inst $net }
-  }
-  if {[llength $dangling] == 0} break
-  foreach {inst net} $dangling {
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr removed
-  }
-}
+set removed [restitch_remove_idle]
 
 # ------------------------------------------------------------ flatten the test trees
 foreach port_name {test_se test_mode} {
@@ -223,7 +294,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr last -1
   }
 
-  set previous [restitch_port_net "scan_in\[$chain\]"]
+  set previous [restitch_scan_input "scan_in\[$chain\]"]
   set before ""
   set chain_groups 1
   set chain_delays {}
@@ -263,21 +334,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 933 [format "scan_restitch: chain %d of %d flops in %d clock groups, %d links between groups, %d delay cells" \
     $chain [llength $flops] $chain_groups [llength $chain_delays] [llength $chain_delays]]
 
-  # The output buffer of scan_out takes the new last flop
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver [$port_net getFirstOutput]
-  if {$driver ne "NULL" && [restitch_is_buffer [$driver getInst]]} {
-    set input [[$driver getInst] findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $previous
-  } else {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    $port disconnect
-    $port connect $previous
-  }
+  restitch_scan_output "scan_out\[$chain\]" $previous
 }
 close $report
+
+# The buffers between the old last flops and the scan outputs
+incr removed [restitch_remove_idle]
 
 set hops [lsort -real $hops]
 set long 0
