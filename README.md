@@ -46,11 +46,10 @@ the fast corner missed by 0.011 ns on two scan inputs (a chain link from
 `u_release.g_fifo[3]` into `u_release.g_fifo[0]`, two clock-gate groups
 with no cell between them), while setup was +0.069 ns and every other check
 passed. That build matched signoff-12 through global routing and parted at
-the detailed route (253 markers against 229). The slack row of
-`signoff/pending` stands until a release build passes with the margins that
-specification section 13.6 derives from this spread (0.05 ns of hold at
-fast, 0.02 ns of setup at slow); `make check-margins` holds a build to them,
-and signoff-12 itself does not meet the hold margin (+0.037 ns).
+the detailed route (253 markers against 229). Specification section 13.6
+derives the closure margins from this spread (0.05 ns of hold at fast,
+0.02 ns of setup at slow); `make check-margins` holds a build to them, and
+signoff-12 itself does not meet the hold margin (+0.037 ns).
 
 Work toward release 1.1 on the main branch, not yet in a passing build:
 
@@ -81,15 +80,32 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   lost its port buffer in the scan reordering, and one shift-mode hold path
   missed by 0.049 ns at fast; setup +0.050 ns, func hold +0.073 ns, no
   marker, and `make views-compare` passed within 10 ps
-  (runs/signoff-13.rst). Both misses stand in `signoff/pending`.
+  (runs/signoff-13.rst). Its rows in `signoff/pending` are
+  `dce:electrical:port_buffers` and `dce:slack:hold/shift/fast_1p32V_m40C`.
+- Repairs after signoff-13, on the main branch and in the build now
+  running: six RTL defects at mode, reset and register edges (the BIST
+  drain, a source sector dropped in the drain, a CTRL write as DONE clears
+  CLONE, BUSY and the idle-only writes under host traffic, a lowered
+  WATCHDOG, the APB bridge under short core resets), each with a test that
+  fails on the earlier RTL (`test=edges`, `test=regs`, `make test-apb`); the
+  scan ports' buffers kept through the scan restitch; a trunk net on which
+  the global router stopped keeps its rule for the detailed route; and the
+  ECO repairs shift-only hold paths on its extraction, in four rounds.
 
-One of the project's own checks fails and stays open in `signoff/pending`:
+Own checks that failed on signoff-13, the latest build, each with its row
+in `signoff/pending`:
 
-- clock skew (`make check-clock`): clk 1.228 ns at slow and 0.783 ns at
-  typical against 0.6 ns (0.592 ns at fast passes), pclk 0.705 ns at slow.
-  The gates are entered at different depths and seven wide gated groups
-  spread inside (runs/backend-20-clock-skew-groups.rst); five attempts are
-  recorded in the pending row. Insertion (2.761 ns at slow) passes.
+- clock skew (`make check-clock`, row `clock_skew`): clk 1.060 ns at slow,
+  0.736 ns at typical and 0.614 ns at fast against 0.6 ns; pclk 0.687 ns at
+  slow. The gates are entered at different depths and seven wide gated
+  groups spread inside (runs/backend-20-clock-skew-groups.rst); six
+  attempts are recorded in the row. Insertion (2.692 ns at slow) passes.
+- trunk width (`make check-trunk`, row `clock_trunk`):
+  `clknet_3_1_0_u_src_ingress.stage_clk` has 14 of 15 segments at minimum
+  width, after the global router dropped its rule on a GRT-0183 retry. The
+  hand-off EM report (`make views`) fails on the same net.
+- closure margins (`make check-margins`, row `closure_margins`): hold in
+  shift at fast -0.049 ns against +0.05 ns.
 
 The hand-off views of signoff-12, timed in OpenSTA (`make views-readback`),
 read -0.140 ns of worst func setup at slow where sign-off reads +0.050 ns.
