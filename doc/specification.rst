@@ -1391,6 +1391,13 @@ The repair margins are the flow's ``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN``. A release build must meet both sign-off margins in every
 mode, and the project's own margin check reads them from the sign-off report.
 
+The paths that only shift uses (the SRAM bypass muxes, the scan links and the
+inputs of the synchronizers) are absent from the flow's constraints, which
+hold ``test_mode`` and ``test_se`` at 0. Each ECO round times them in shift
+mode on its extraction, where no repair estimate applies, and puts delay
+cells on those pins until they reach the hold target on that extraction,
+0.11 ns (``ECO_SHIFT_HOLD_MARGIN``).
+
 
 14 Protocol models
 ===============================================================================
