@@ -557,9 +557,13 @@ utl::info FLW 953 "placement violations after repair: [check_placement -verbose]
 # Every clock net that feeds another tree cell (buffer, clock gate or clock
 # mux) is a trunk and is routed at twice the minimum width and spacing. Leaf
 # nets, which feed only register and SRAM clock pins, keep the default rule.
-create_ndr -name clock_trunk \
-  -width   {Metal2:Metal5 0.40 TopMetal1 3.28} \
-  -spacing {Metal2:Metal5 0.42 TopMetal1 3.28}
+# With CTS_TILE_TREE = 1 the tile balance has made the rule already for its
+# global route (flow/cts_tile_balance.tcl).
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+  create_ndr -name clock_trunk \
+    -width   {Metal2:Metal5 0.40 TopMetal1 3.28} \
+    -spacing {Metal2:Metal5 0.42 TopMetal1 3.28}
+}
 
 set pending {}
 foreach port {clk pclk} {

@@ -13,10 +13,16 @@ namespace eval tile_balance {
   variable pad_master sg13g2_buf_2
   variable trims      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   variable pads       [dict create]
+  variable followers  [dict create]
+  variable parasitics -placement
+  variable step       0.08
+  variable offsets    [dict create]
+  variable captured   [dict create]
 }
 
 proc tile_balance::update {} {
-  estimate_parasitics -placement
+  variable parasitics
+  estimate_parasitics $parasitics
   sta::redirect_string_begin
   report_worst_slack -max
   sta::redirect_string_end
@@ -64,15 +70,18 @@ proc tile_balance::roots {} {
     set clock [expr {[$cell getName] in $apb_gates ? "pclk" : "clk"}]
     lappend result [list $name $cell $input [registers $net] $clock]
   }
+  variable followers
   foreach entry $::clock_advance {
-    lassign $entry macro buffer_name
+    lassign $entry macro buffer_name leader
     set cell [$block findInst $buffer_name]
     set net [[$cell findITerm X] getNet]
     set pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
     }
-    lappend result [list $macro $cell A [lrange $pins 0 0] "macro"]
+    set root [list $macro $cell A [lrange $pins 0 0] "macro"]
+    lappend result $root
+    if {$leader ne ""} { dict lappend followers $leader $root }
   }
   return $result
 }
@@ -89,10 +98,14 @@ proc tile_balance::arrival_of {pins} {
 
 # Wanted mean arrival of each root. The latest root of each clock before any
 # pad sets its target once; taken afresh each round, it crept up by the
-# pads' overshoot (from 2.68 to 3.03 ns at slow).
+# pads' overshoot (from 2.68 to 3.03 ns at slow). Once the design has been
+# routed globally, each target on the estimate is moved by the root's
+# offset from the routes, and each SRAM's by that of its capture flops.
 proc tile_balance::targets {roots} {
   variable advance
   variable fixed
+  variable offsets
+  variable captured
   set latest [dict create clk -1e9 pclk -1e9]
   set arrivals [dict create]
   foreach root $roots {
@@ -107,24 +120,53 @@ proc tile_balance::targets {roots} {
   set wanted [dict create]
   foreach root $roots {
     lassign $root name cell input pins clock
+    set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
     if {$clock eq "macro"} {
       set capture [arrival_of [lmap flop $::clock_capture_flops($name) {expr {"[$flop getName]/CLK"}}]]
-      dict set wanted $name [expr {$capture - $advance}]
+      if {[dict exists $captured $name]} { set capture [expr {$capture + [dict get $captured $name]}] }
+      dict set wanted $name [expr {$capture - $advance - $offset}]
     } else {
-      dict set wanted $name [dict get $latest $clock]
+      dict set wanted $name [expr {[dict get $latest $clock] - $offset}]
     }
   }
   return [list $arrivals $wanted]
+}
+
+# Mean arrival of each root, and of each SRAM's capture flops
+proc tile_balance::measure {roots} {
+  set arrivals [dict create]
+  set captures [dict create]
+  foreach root $roots {
+    lassign $root name cell input pins clock
+    dict set arrivals $name [arrival_of $pins]
+    if {$clock eq "macro"} {
+      dict set captures $name [arrival_of [lmap flop $::clock_capture_flops($name) {expr {"[$flop getName]/CLK"}}]]
+    }
+  }
+  return [list $arrivals $captures]
 }
 
 # Put count buffers ahead of a root's input, or take them off
 proc tile_balance::set_pads {root count} {
   variable pads
   variable pad_master
+  variable followers
   lassign $root name cell input
   set block [ord::get_db_block]
   set chain [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]
   set pin [$cell findITerm $input]
+
+  # SRAM buffers below this root's pads leave while the chain changes
+  set heads {}
+  if {[dict exists $followers $name]} {
+    foreach follower [dict get $followers $name] {
+      lassign $follower follower_name follower_cell follower_input
+      set follower_chain [expr {[dict exists $pads $follower_name] ? [dict get $pads $follower_name] : {}}]
+      set head [expr {[llength $follower_chain] > 0 ? [[lindex $follower_chain 0] findITerm A] : [$follower_cell findITerm $follower_input]}]
+      $head disconnect
+      lappend heads $head
+    }
+  }
   while {[llength $chain] > $count} {
     set last [lindex $chain end]
     set above [[$last findITerm A] getNet]
@@ -151,6 +193,7 @@ proc tile_balance::set_pads {root count} {
     lappend chain $pad
   }
   dict set pads $name $chain
+  foreach head $heads { $head connect [$pin getNet] }
 }
 
 # Arrivals at the taps and at the roots before any pad
@@ -183,50 +226,10 @@ proc tile_balance::survey {roots} {
   }
 }
 
-proc tile_balance::run {} {
+# Last pad of each chain sized to the nearest fit
+proc tile_balance::trim {roots} {
   variable pads
   variable trims
-  set roots [roots]
-  update
-  survey $roots
-  if {[info exists ::env(CTS_TILE_SURVEY)] && $::env(CTS_TILE_SURVEY)} {
-    write_db $::env(RESULTS_DIR)/4_1_survey.odb
-    utl::error FLW 938 "tile balance stopped after its survey (CTS_TILE_SURVEY)"
-  }
-
-  # Chains sized on a first estimate of a pad's delay, then corrected with
-  # the delay measured per pad
-  set step 0.08
-  set before [dict create]
-  for {set round 0} {$round < 4} {incr round} {
-    update
-    lassign [targets $roots] arrivals wanted
-    if {$round == 1} {
-      set steps {}
-      foreach root $roots {
-        set name [lindex $root 0]
-        if {![dict exists $pads $name] || [llength [dict get $pads $name]] == 0} continue
-        lappend steps [expr {([dict get $arrivals $name] - [dict get $before $name]) / [llength [dict get $pads $name]]}]
-      }
-      if {[llength $steps] > 0 && [mean $steps] > 0.01} { set step [mean $steps] }
-    }
-    set before $arrivals
-    set moved 0
-    foreach root $roots {
-      set name [lindex $root 0]
-      set have [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
-      set need [expr {[dict get $wanted $name] - [dict get $arrivals $name]}]
-      set count [expr {max(0, $have + int(round($need / $step)))}]
-      if {$count != $have} {
-        set_pads $root $count
-        incr moved
-      }
-    }
-    utl::info FLW 945 [format "tile balance round %d: %d chains changed, pad step %.3f ns" $round $moved $step]
-    if {$moved == 0} break
-  }
-
-  # Last pad of each chain sized to the nearest fit
   update
   lassign [targets $roots] arrivals wanted
   set best [dict create]
@@ -250,7 +253,59 @@ proc tile_balance::run {} {
   dict for {name fit} $best {
     [lindex [dict get $pads $name] end] swapMaster [[ord::get_db] findMaster [lindex $fit 0]]
   }
+}
 
+proc tile_balance::run {} {
+  set roots [roots]
+  update
+  survey $roots
+  if {[info exists ::env(CTS_TILE_SURVEY)] && $::env(CTS_TILE_SURVEY)} {
+    write_db $::env(RESULTS_DIR)/4_1_survey.odb
+    utl::error FLW 938 "tile balance stopped after its survey (CTS_TILE_SURVEY)"
+  }
+  fit $roots 1
+  trim $roots
+  report $roots
+  route $roots
+}
+
+# Chains sized on a first estimate of a pad's delay, then corrected with
+# the delay measured per pad
+proc tile_balance::fit {roots measure_step} {
+  variable pads
+  variable step
+  set before [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    update
+    lassign [targets $roots] arrivals wanted
+    if {$measure_step && $round == 1} {
+      set steps {}
+      foreach root $roots {
+        set name [lindex $root 0]
+        if {![dict exists $pads $name] || [llength [dict get $pads $name]] == 0} continue
+        lappend steps [expr {([dict get $arrivals $name] - [dict get $before $name]) / [llength [dict get $pads $name]]}]
+      }
+      if {[llength $steps] > 0 && [mean $steps] > 0.01} { set step [mean $steps] }
+    }
+    set before $arrivals
+    set moved 0
+    foreach root $roots {
+      set name [lindex $root 0]
+      set have [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
+      set need [expr {[dict get $wanted $name] - [dict get $arrivals $name]}]
+      set count [expr {max(0, $have + int(round($need / $step)))}]
+      if {$count != $have} {
+        set_pads $root $count
+        incr moved
+      }
+    }
+    utl::info FLW 945 [format "tile balance round %d: %d chains changed, pad step %.3f ns" $round $moved $step]
+    if {$moved == 0} break
+  }
+}
+
+proc tile_balance::report {roots} {
+  variable pads
   update
   lassign [targets $roots] arrivals wanted
   set total 0
@@ -265,4 +320,111 @@ proc tile_balance::run {} {
       [dict get $arrivals $name] [dict get $wanted $name]]
   }
   utl::info FLW 946 [format "tile balance: %d pads on %d roots, worst root off its target by %.3f ns" $total [llength $roots] $worst]
+}
+
+# ------------------------------------------------------------ pads on global routes
+# The placement estimate weighs the long top-tree wires and the local nets
+# otherwise than the routes do. Balanced on the estimate to within 0.08 ns,
+# the roots spread over 0.43 ns on the global routes. So the design is
+# routed globally, with the pin access, layers and capacity of the global
+# route stage, and each root's arrival on the routes less that on the
+# estimate is kept as its offset. The chains are then fitted again on the
+# estimate, to the routed target less each offset. Fitted on the routes
+# themselves, with incremental routes between the rounds, the chains did
+# not settle (108, 412 and 237 of 424 changed in three rounds), and a
+# global route without pin access left pins unrouted (EST-0026). Each
+# clock's target is its latest root on the routes less that root's chain,
+# since no chain can make a root earlier than it is bare; the latest root
+# that had no chain left six roots 0.13 to 0.25 ns late once their chains
+# were gone. The global route stage routes the design again from scratch.
+proc tile_balance::route {roots} {
+  variable pads
+  variable parasitics
+  variable fixed
+  variable offsets
+  variable captured
+  detailed_placement
+  pin_access
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+  set_global_routing_layer_adjustment Metal2           0.40
+  set_global_routing_layer_adjustment Metal3           0.30
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+
+  # Trunk rule, as cts_repair.tcl makes it and the global route stage routes
+  # it (double width, the layer's own spacing). Without it the taps read
+  # 0.4 ns later on the routes than in that stage.
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk \
+      -width   {Metal2:Metal5 0.40 TopMetal1 3.28} \
+      -spacing {Metal2:Metal5 0.42 TopMetal1 3.28}
+  }
+  set rule [$block findNonDefaultRule clock_trunk]
+  set spacings {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    lappend spacings $layer_rule [$layer_rule getSpacing]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+  set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+  set trunks [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $trunks [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock] || [string match sg13g2_*df* [[$load getMaster] getName]]} continue
+      foreach output [$load getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getITerms]] < 2} continue
+        dict set trunks [$net getName] $net
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  dict for {name net} $trunks { $net setNonDefaultRule $rule }
+
+  global_route -congestion_iterations 15 -allow_congestion
+  foreach {layer_rule spacing} $spacings { $layer_rule setSpacing $spacing }
+
+  set parasitics -global_routing
+  update
+  survey $roots
+  lassign [measure $roots] routed routed_captures
+  set latest $fixed
+  foreach clock {clk pclk} {
+    set bare {}
+    foreach root $roots {
+      lassign $root name cell input pins root_clock
+      if {$root_clock ne $clock} continue
+      set chain_delay 0.0
+      if {[dict exists $pads $name] && [llength [dict get $pads $name]] > 0} {
+        set first [lindex [dict get $pads $name] 0]
+        set chain_delay [expr {[clock_balance::arrival [$cell getName]/$input] - [clock_balance::arrival [$first getName]/A]}]
+      }
+      lappend bare [expr {[dict get $routed $name] - $chain_delay}]
+    }
+    if {[llength $bare] > 0} { dict set latest $clock [tcl::mathfunc::max {*}$bare] }
+  }
+  set fixed $latest
+  set parasitics -placement
+  update
+  lassign [measure $roots] placed placed_captures
+  dict for {name arrival} $routed {
+    dict set offsets $name [expr {$arrival - [dict get $placed $name]}]
+  }
+  dict for {name arrival} $routed_captures {
+    dict set captured $name [expr {$arrival - [dict get $placed_captures $name]}]
+  }
+
+  set spread [lsort -real [dict values $offsets]]
+  utl::info FLW 927 [format "tile balance on global routes: targets clk %.3f ns, pclk %.3f ns, offsets %.3f to %.3f ns" \
+    [dict get $fixed clk] [dict get $fixed pclk] [lindex $spread 0] [lindex $spread end]]
+
+  fit $roots 0
+  trim $roots
+  report $roots
 }

@@ -34,6 +34,16 @@ proc top_buffer {master name input x y} {
   return $net
 }
 
+proc top_centroid {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 0]
+    incr y [lindex $member 1]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
 proc top_is_gate {inst} { string match sg13g2_*lgcp_* [[$inst getMaster] getName] }
 proc top_is_flop {inst} { string match sg13g2_*df* [[$inst getMaster] getName] }
 
@@ -67,7 +77,7 @@ foreach iterm [$clk_net getITerms] {
   }
 }
 
-# The SRAM clock pins hang from the tap of their capture flops' tile
+# Capture flops of an SRAM, the nearest behind its read data
 proc top_capture_flops {macro} {
   set flops {}
   set frontier {}
@@ -97,15 +107,10 @@ proc top_capture_flops {macro} {
   return [lsort -unique $flops]
 }
 
-set macro_tiles [dict create]
 foreach name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
   set macro [$block findInst $name]
   set flops [top_capture_flops $macro]
   if {[llength $flops] == 0} { utl::error FLW 940 "$name: no capture flop found behind its read data" }
-  set count [dict create]
-  foreach flop $flops { dict incr count [clock_tiles::of_inst $flop] }
-  set tile [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
-  dict set macro_tiles $name [list $tile $flops]
   set ::clock_capture_flops($name) $flops
 }
 
@@ -177,9 +182,19 @@ dict for {tile pins} $extra {
   }
 }
 
-# One copy of each gate per tile, every copy on the same GATE and SCE nets.
-# The gate itself serves the tile with most of its registers.
+# One copy of each gate per tile that holds at least a leaf's worth of its
+# registers, every copy on the same GATE and SCE nets. The gate itself
+# serves the tile with most of its registers. Each copy lengthens the
+# enable net, and the placement leaves most gated groups with a tail of
+# tiles holding one to seven registers (301 of 635 copies on the present
+# flow's placement), so a tile below copy_min hangs on the copy whose tap is
+# nearest its registers, unless none lies within copy_reach. With a reach
+# of 400 um the copies that took registers from two tiles away spread over
+# up to 0.32 ns on the global routes and came 0.25 ns after the others.
+set copy_min   8
+set copy_reach [expr {250 * [$block getDbUnitsPerMicron]}]
 set copies 0
+set hung_tiles 0
 set gate_tiles [dict create]
 dict for {key pins} $gated {
   lassign $key gate tile
@@ -187,10 +202,33 @@ dict for {key pins} $gated {
 }
 dict for {gate tiles} $gate_tiles {
   set tiles [lsort -integer -decreasing -index 1 $tiles]
+  set owners [dict create]
+  foreach entry $tiles {
+    lassign $entry tile count
+    set points [lmap iterm [dict get $gated [list $gate $tile]] {top_centre [$iterm getInst]}]
+    lassign [top_centroid $points] cx cy
+    set nearest ""
+    set distance 0
+    foreach kept [lsort -unique [dict values $owners]] {
+      lassign [dict get $taps $kept] tap_net x y
+      set length [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $length < $distance} {
+        set nearest $kept
+        set distance $length
+      }
+    }
+    if {$nearest eq "" || $count >= $copy_min || $distance > $copy_reach} {
+      dict set owners $tile $tile
+    } else {
+      dict set owners $tile $nearest
+      incr hung_tiles
+    }
+  }
   set gclk [[$gate findITerm GCLK] getNet]
   set number 0
   foreach entry $tiles {
     set tile [lindex $entry 0]
+    if {[dict get $owners $tile] != $tile} continue
     lassign [dict get $taps $tile] tap_net x y
     if {$number == 0} {
       set cell $gate
@@ -202,9 +240,12 @@ dict for {gate tiles} $gate_tiles {
       $net setSigType CLOCK
       foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
       [$cell findITerm GCLK] connect $net
-      foreach iterm [dict get $gated [list $gate $tile]] {
-        $iterm disconnect
-        $iterm connect $net
+      dict for {member owner} $owners {
+        if {$owner != $tile} continue
+        foreach iterm [dict get $gated [list $gate $member]] {
+          $iterm disconnect
+          $iterm connect $net
+        }
       }
       incr copies
     }
@@ -214,20 +255,30 @@ dict for {gate tiles} $gate_tiles {
     incr number
   }
 }
-utl::info FLW 942 "[dict size $gate_tiles] clock gates, $copies copies added, [llength $roots] local roots of clk"
+utl::info FLW 942 "[dict size $gate_tiles] clock gates, $copies copies added, $hung_tiles tiles hung on a nearby copy, [llength $roots] local roots of clk"
 
 # ------------------------------------------------------------ SRAM clock pins
+# Each SRAM's buffer hangs at the input of the local root that clocks most
+# of its capture flops and follows that root's pads (cts_tile_balance.tcl),
+# so that the SRAM and those flops share the tree down to that root. Hung
+# from a tap, an SRAM shared only the top tree with capture flops in other
+# tiles, and the 5% derate on both branches below the split took most of
+# the 0.3 ns advance on the read paths of bitmap macro 0.
 set ::clock_advance {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
   set macro [$block findInst $name]
   set buffer_name clock_advance_[$macro getId]
   if {[$block findInst $buffer_name] eq "NULL"} {
-    lassign [dict get $macro_tiles $name] tile flops
+    set count [dict create]
+    foreach flop $::clock_capture_flops($name) { dict incr count [[[$flop findITerm CLK] getNet] getName] }
+    set leader [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    set leader_cell [[[$block findNet $leader] getFirstOutput] getInst]
+    set leader_input [$leader_cell findITerm [expr {[top_is_gate $leader_cell] ? "CLK" : "A"}]]
     set box [[$macro findITerm $pin] getBBox]
-    set net [top_buffer $root_master $buffer_name [lindex [dict get $taps $tile] 0] \
+    set net [top_buffer $root_master $buffer_name [$leader_input getNet] \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    lappend ::clock_advance [list $name $buffer_name]
+    lappend ::clock_advance [list $name $buffer_name $leader]
   }
   [$macro findITerm $pin] connect [$block findNet $buffer_name]
 }
@@ -290,16 +341,6 @@ proc top_clusters {members limit} {
                  [top_clusters [lrange $sorted $half end] $limit]]
 }
 
-proc top_centroid {members} {
-  set x 0
-  set y 0
-  foreach member $members {
-    incr x [lindex $member 0]
-    incr y [lindex $member 1]
-  }
-  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-}
-
 set leaf_master [$db findMaster sg13g2_buf_8]
 set leaf_count 0
 set mid_count 0
@@ -327,14 +368,52 @@ foreach root $roots {
     lappend leaves [list $x $y $leaf]
   }
 
-  set groups [top_clusters $leaves 8]
-  foreach group $groups {
+  # A root with a single leaf drives it itself. Below a gate that leaves
+  # one buffer level between the gate's clock and its registers, so the
+  # pads take the gate's clock later and its enable gains that level.
+  # Every root then moves from its tap to the centre of the buffers it
+  # drives, and its pads with it. A gate copy left at its tap drove the
+  # registers hung on it from a neighbouring tile over up to 300 um, and
+  # its root came 0.19 ns after every other.
+  set driver [[$net getFirstOutput] getInst]
+  if {[llength $leaves] == 1} {
+    [[lindex $leaves 0 2] findITerm A] connect $net
+    top_place $driver [lindex $leaves 0 0] [lindex $leaves 0 1]
+    continue
+  }
+  set points {}
+  foreach group [top_clusters $leaves 8] {
     lassign [top_centroid $group] x y
     set mid_net [top_buffer $leaf_master clock_mid_[incr mid_count] $net $x $y]
     foreach member $group { [[lindex $member 2] findITerm A] connect $mid_net }
+    lappend points [list $x $y]
   }
+  top_place $driver {*}[top_centroid $points]
 }
 utl::info FLW 943 "local trees: [llength $roots] roots, $mid_count middle and $leaf_count leaf buffers"
+
+# Each SRAM buffer stands beside the root it follows and drives the wire to
+# the SRAM's clock pins itself. Left at those pins, it hung their wire on
+# the last pad of its root (sg13g2_buf_2), and that root's chain swung
+# between two pads and none from round to round. A root more than
+# follow_reach from the SRAM's clock pins is not followed, and the buffer
+# stays at the pins on the tap: bitmap macro 0 followed a root whose wire
+# to its pins left it 0.28 ns later than its target.
+set follow_reach [expr {200 * [$block getDbUnitsPerMicron]}]
+set advance {}
+foreach entry $::clock_advance {
+  lassign $entry name buffer_name leader
+  set buffer [$block findInst $buffer_name]
+  lassign [top_centre $buffer] x y
+  lassign [top_centre [[[$block findNet $leader] getFirstOutput] getInst]] leader_x leader_y
+  if {abs($x - $leader_x) + abs($y - $leader_y) > $follow_reach} {
+    set leader ""
+  } else {
+    top_place $buffer $leader_x $leader_y
+  }
+  lappend advance [list $name $buffer_name $leader]
+}
+set ::clock_advance $advance
 set ::clock_tile_roots $roots
 
 # The stock stage calls the tree builder next, which would build the trees
