@@ -24,6 +24,9 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_$corner.spef
 }
+# port budgets again, on the extracted tree (flow/finish_eco.tcl)
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_HOLD_MARGIN)
 report_worst_slack -min -digits 3

@@ -33,15 +33,18 @@ source [file join [file dirname [info script]] antenna_threads.tcl]
 # the final report. set_load and set_driving_cell crash this OpenROAD once
 # the timing graph exists; the route's SDC has set both already.
 set ::clock_tree_built 1
-rename set_load eco_set_load
-rename set_driving_cell eco_set_driving_cell
-proc set_load {args} {}
-proc set_driving_cell {args} {}
-source $::env(BACKEND_SDC)
-rename set_load {}
-rename set_driving_cell {}
-rename eco_set_load set_load
-rename eco_set_driving_cell set_driving_cell
+proc eco_source_sdc {} {
+  rename set_load eco_set_load
+  rename set_driving_cell eco_set_driving_cell
+  proc ::set_load {args} {}
+  proc ::set_driving_cell {args} {}
+  uplevel #0 [list source $::env(BACKEND_SDC)]
+  rename set_load {}
+  rename set_driving_cell {}
+  rename eco_set_load set_load
+  rename eco_set_driving_cell set_driving_cell
+}
+eco_source_sdc
 set block   [ord::get_db_block]
 
 # ------------------------------------------------------------ parasitics
@@ -80,6 +83,13 @@ if {$::env(ECO_STEP) ne "route"} {
     read_spef -corner $corner $results/5_route_eco_$corner.spef
   }
   set_propagated_clock [all_clocks]
+
+  # The port budgets count from the mean clock arrival, which the
+  # constraints took before the parasitics were read. On signoff-14's final
+  # database that view read hold on host_data[71] at fast +0.074 ns, and
+  # the budgets set again on the extracted tree -0.017 ns (sign-off
+  # -0.014 ns), so they are set again here.
+  eco_source_sdc
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
@@ -212,7 +222,9 @@ if {$::env(ECO_STEP) ne "route"} {
       if {[$inst isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
       if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
       set box [$driver getBBox]
-      set tag eco$::env(ECO_ROUND)_${kind}_[$inst getId]_[[$driver getMTerm] getName]
+      # A bus pin's brackets would stand unescaped in the cell's name, which
+      # the written netlist and SPEF then spell apart (signoff-14)
+      set tag eco$::env(ECO_ROUND)_${kind}_[$inst getId]_[string map {[ _ ] _} [[$driver getMTerm] getName]]
       if {[$block findInst $tag] ne "NULL"} continue
       set buffer [odb::dbInst_create $block $master $tag]
       set load_net [odb::dbNet_create $block $tag]
