@@ -91,3 +91,5 @@ backend-24-clock-tiles-grt,60e26a1,global route and repair of the tile tree on s
 backend-25-repeat-grt-repair,60e26a1,global route repair run twice at 2 threads from signoff-12's unrepaired route with the antenna repair on one thread (both DEFs identical to signoff-12's repaired route),,,,,,,
 signoff-13-grt-stop,a2e7328,make signoff from an empty build; the global route repair stopped on EST-0005 after its antenna repair (resumed from the global route at 7ed2752),,,,,,,
 signoff-13,7ed2752,sign-off run within make signoff (resumed from the global route; SIGNOFF FAIL: port_buffers scan_in[3]; hold in shift at fast -0.049 ns),0.050,0.000,-0.049,,0,,
+backend-26-tile-v5,bd96e25,tile tree v5 on a placement of b528605 (trial; global route repair; check-clock on global routes: clk 0.549/0.361/0.257 ns and pclk 0.130/0.080/0.059 ns all passing; insertion 2.246 ns; setup lost on gate enables and CRC paths),-0.535,-11.9,-0.188,,,,
+signoff-14,61770c9,make signoff from an empty build (SIGNOFF FAIL: hold at fast -0.014 ns on host_data[71] in every mode; parasitics/power/IR stopped on an ECO buffer named after a bus pin; check-clock clk 0.914 ns at slow; trunk and scan pass),0.086,0.000,-0.014,,0,1174405,60818

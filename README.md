@@ -66,46 +66,50 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   of the 683 links between groups (runs/backend-23-scan-groups.rst).
 - Clock tree. The structure of specification section 12 (an H-tree to one
   tap per tile, gates copied per tile, two-level local trees, pads to one
-  latency) passed the skew limit at every corner for both clocks on
-  signoff-12's placement at global route (clk 0.593 / 0.378 / 0.255 ns,
-  pclk 0.220 / 0.133 / 0.093 ns), but costs setup on the gate enables
-  (-0.433 against -0.281 ns at that stage). It is an off-by-default trial
-  (`CTS_TILE_TREE=1`, runs/backend-24-clock-tiles.rst), and the design
-  review's section 4 lists its open findings.
-- Two builds of the present flow (tree builder's tree) from empty folders
-  stopped in the global route repair, that of `04c57b9` on GRT-0183 and
-  that of `a2e7328` on EST-0005; the flow now handles both. The second,
-  signoff-13, was resumed from that stage at `7ed2752` (its earlier stages'
-  hooks are unchanged there) and ended with SIGNOFF FAIL: `scan_in[3]`
-  lost its port buffer in the scan reordering, and one shift-mode hold path
-  missed by 0.049 ns at fast; setup +0.050 ns, func hold +0.073 ns, no
-  marker, and `make views-compare` passed within 10 ps
-  (runs/signoff-13.rst). Its rows in `signoff/pending` are
-  `dce:electrical:port_buffers` and `dce:slack:hold/shift/fast_1p32V_m40C`.
-- Repairs after signoff-13, on the main branch and in the build now
-  running: six RTL defects at mode, reset and register edges (the BIST
-  drain, a source sector dropped in the drain, a CTRL write as DONE clears
-  CLONE, BUSY and the idle-only writes under host traffic, a lowered
-  WATCHDOG, the APB bridge under short core resets), each with a test that
-  fails on the earlier RTL (`test=edges`, `test=regs`, `make test-apb`); the
-  scan ports' buffers kept through the scan restitch; a trunk net on which
-  the global router stopped keeps its rule for the detailed route; and the
-  ECO repairs shift-only hold paths on its extraction, in four rounds.
+  latency) is an off-by-default trial (`CTS_TILE_TREE=1`). Its latest
+  version passes the skew limit on global routes at every corner for both
+  clocks (clk 0.549 / 0.361 / 0.257 ns, pclk 0.130 ns at slow), but its
+  global route repair ends at -0.535 ns of setup against -0.012 ns for the
+  tree builder's tree on the same RTL, lost on the gate enables, on CRC
+  paths across the die and on bitmap macro 0's read paths
+  (runs/backend-24-clock-tiles.rst, runs/backend-26-tile-enables.rst). The
+  design review's section 4 lists its open findings.
+- RTL. Six defects at mode, reset and register edges are repaired (the BIST
+  drain, a source sector dropped in the drain, a CTRL write in the cycle in
+  which DONE clears CLONE, BUSY and the idle-only writes under host
+  traffic, a lowered WATCHDOG, the APB bridge under a short core reset),
+  each with a test that fails on the earlier RTL (`test=edges`,
+  `test=regs`, `make test-apb`).
+- Flow. The scan ports keep their buffers through the scan restitch; a
+  trunk net on which the global router stops keeps its rule for the
+  detailed route; the ECO repairs shift-only hold paths on its extraction
+  (flow/eco_shift_hold.tcl) in four rounds.
 
-Own checks that failed on signoff-13, the latest build, each with its row
-in `signoff/pending`:
+signoff-14, the latest build (`make signoff NUM_CORES=11 JOBS=11` in a
+clean clone of `61770c9` from an empty build folder, runs/signoff-14.rst),
+ended with SIGNOFF FAIL. Setup is +0.086 ns at slow, the detailed route and
+every ECO round ended with no marker, and DRC, LVS, antenna, routing,
+crossings, gatesim, equivalence, bench, coverage and mutants passed. Its
+misses, each with its row in `signoff/pending`:
 
-- clock skew (`make check-clock`, row `clock_skew`): clk 1.060 ns at slow,
-  0.736 ns at typical and 0.614 ns at fast against 0.6 ns; pclk 0.687 ns at
-  slow. The gates are entered at different depths and seven wide gated
-  groups spread inside (runs/backend-20-clock-skew-groups.rst); six
-  attempts are recorded in the row. Insertion (2.692 ns at slow) passes.
-- trunk width (`make check-trunk`, row `clock_trunk`):
-  `clknet_3_1_0_u_src_ingress.stage_clk` has 14 of 15 segments at minimum
-  width, after the global router dropped its rule on a GRT-0183 retry. The
-  hand-off EM report (`make views`) fails on the same net.
-- closure margins (`make check-margins`, row `closure_margins`): hold in
-  shift at fast -0.049 ns against +0.05 ns.
+- Hold at fast -0.014 ns in func, bist and shift on `host_data[71]` into
+  the host port buffer (3 endpoints). The ECO had taken the port budgets
+  before it read its parasitics and read the path at +0.074 ns.
+- Parasitics, power and IR: an ECO buffer at an SRAM output was named after
+  the bus pin `A_DOUT[28]`, which the netlist and SPEF spell apart, so two
+  nets had no parasitics and the power and IR run stopped. There is no
+  power, IR or EM figure for this build.
+- Own checks: clock skew (`make check-clock`, row `clock_skew`) clk
+  0.914 ns at slow and 0.621 ns at typical against 0.6 ns (0.479 ns at fast
+  passes), pclk 0.627 ns at slow, insertion 2.991 ns; closure margins
+  (`make check-margins`, row `closure_margins`) on the hold miss above; EM
+  (`make check-em` and the hand-off IR and EM reports, row `supply_em`),
+  which need the IR run.
+
+The floorplan, scan shift, four-state, trunk width (1,134 trunk nets),
+views read-back and views-compare checks passed on it. Both ECO faults are
+mended on the main branch at `cb64774` (the constraints are read again
+after the parasitics; the names carry no bracket), not yet in a build.
 
 The hand-off views of signoff-12, timed in OpenSTA (`make views-readback`),
 read -0.140 ns of worst func setup at slow where sign-off reads +0.050 ns.
