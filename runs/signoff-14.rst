@@ -138,3 +138,20 @@ the RTL, and neither changes an output by that reading; no proof was run.
   without an access error, and no access can start clone work while it
   waits, so ``access_error`` stays 0. Before the repair of BUSY, a host
   sector could raise it during a bitmap access.
+
+Known weaknesses of the new tests
+---------------------------------
+
+- ``test=edges`` checks the flush against a transfer only on the host port.
+  The same drain condition covers ``src_`` and ``peer_``, but no run moves
+  a beat on them in the cycle in which the drain is decided.
+- Its case of host writes in flight across a window start cannot fail
+  through APB timing, since a start always comes a whole APB access after
+  the last register write and a host write is checked two cycles after its
+  conversion. It would catch only a change that moves the conversion or the
+  check much later.
+- The bridge test drives the bridge's reset directly as well as ``rst_n``,
+  which is stricter than the chip allows, and covers writes only, with a
+  register bus that answers in one cycle; reads cut by a reset, ``presetn``
+  together with a core reset, and test mode are not covered. At a pclk
+  period of 23.87 ns its sweep did not show the first repair's fault.
