@@ -197,9 +197,9 @@ exist yet.
        matched a new entry with the same offset at another LBA and made it
        stale, so that sector of the next window was never written.
      - high
-     - The window registers are writable only while idle, and after a start
-       the sweep allocates its first entry only when the host transport holds
-       no write converted before the start.
+     - The window registers are writable only while no clone work is in
+       flight, and after a start the sweep allocates its first entry only
+       when the host transport holds no write converted before the start.
      - ``test=window`` (window change while host writes wait); model
        mutant old-window-check
    * - L4
@@ -260,7 +260,9 @@ exist yet.
        rose.
      - high
      - During the drain a source sector that finds no free reorder slot is
-       accepted and dropped, since its entry is about to be discarded.
+       accepted and dropped, and completes its entry as a failed read, so
+       that the entry is rebuilt if ``bist_mode`` falls before the drain
+       ends.
      - model mutant drain-needs-slot; planned: bench run raising
        ``bist_mode`` with the reorder queue full and reads outstanding
    * - M2
