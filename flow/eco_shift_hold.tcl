@@ -18,14 +18,15 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_4_pre_eco.odb
 source [file join [file dirname [info script]] finish_names.tcl]
+source [file join [file dirname [info script]] eco_constraints.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_$corner.spef
 }
-# port budgets again, on the extracted tree (flow/finish_eco.tcl)
-read_sdc $::env(SHIFT_SDC)
+# port budgets again, on the extracted tree
+eco_source_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_HOLD_MARGIN)

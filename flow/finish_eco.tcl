@@ -26,25 +26,14 @@ set results $::env(RESULTS_DIR)
 # delay. The names are parted here as at the end of the flow.
 source [file join [file dirname [info script]] finish_names.tcl]
 source [file join [file dirname [info script]] antenna_threads.tcl]
+source [file join [file dirname [info script]] eco_constraints.tcl]
 
 # The project's constraints are read again on the built tree, as after the
 # clock tree stage, so that a constraint changed since the route (such as
 # the two-cycle BIST compare path) holds here and in the SDC written for
-# the final report. set_load and set_driving_cell crash this OpenROAD once
-# the timing graph exists; the route's SDC has set both already.
+# the final report.
 set ::clock_tree_built 1
-proc eco_source_sdc {} {
-  rename set_load eco_set_load
-  rename set_driving_cell eco_set_driving_cell
-  proc ::set_load {args} {}
-  proc ::set_driving_cell {args} {}
-  uplevel #0 [list source $::env(BACKEND_SDC)]
-  rename set_load {}
-  rename set_driving_cell {}
-  rename eco_set_load set_load
-  rename eco_set_driving_cell set_driving_cell
-}
-eco_source_sdc
+eco_source_constraints $::env(BACKEND_SDC)
 set block   [ord::get_db_block]
 
 # ------------------------------------------------------------ parasitics
@@ -89,7 +78,7 @@ if {$::env(ECO_STEP) ne "route"} {
   # database that view read hold on host_data[71] at fast +0.074 ns, and
   # the budgets set again on the extracted tree -0.017 ns (sign-off
   # -0.014 ns), so they are set again here.
-  eco_source_sdc
+  eco_source_constraints $::env(BACKEND_SDC)
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
