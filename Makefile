@@ -26,7 +26,7 @@ test: ci-function own-tests ci-flow ci-early
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/function
 
-own-tests: test-crc test-primitive test-bist-fault test-bist-compare-negative test-apb test-model
+own-tests: test-crc test-primitive test-bist-fault test-bist-compare-negative test-apb test-model test-formal
 
 ci-flow: place-ci check-floorplan
 

@@ -4,7 +4,7 @@
 
 PYTHON ?= python3
 
-.PHONY: cases test-model
+.PHONY: cases test-model test-formal
 
 # Regenerate the bench's inputs and expected outputs from the reference model
 cases:
@@ -70,3 +70,9 @@ test-bist-read-negative:
 	    fi; \
 	    echo "$$name: test=$$run $$(grep -Em1 "$$message" $$dir/run.log | cut -c1-160)"; \
 	done
+
+# ------------------------------------------------------------ survivor proofs
+# Each mutant that the sign-off's draw leaves alive is proved to change no
+# output (tests/formal), and each proof is shown to fail on a bad mutant.
+test-formal:
+	$(MAKE) -C tests/formal BUILD=$(CURDIR)/build/formal all
