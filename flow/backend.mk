@@ -9,6 +9,7 @@ BACKEND_CTS_ODB    := $(FLOW_OUT)/cts.odb
 BACKEND_GRT_ODB    := $(FLOW_OUT)/grt.odb
 BACKEND_ROUTED_ODB := $(FLOW_OUT)/routed.odb
 BACKEND_ECO_ODB    := $(FLOW_OUT)/eco.odb
+BACKEND_PORTS_ODB  := $(FLOW_OUT)/eco_ports.odb
 BACKEND_FINAL_ODB  := $(FLOW_RESULTS)/6_final.odb
 BACKEND_FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
 HANDOFF            := build/handoff
@@ -24,7 +25,7 @@ BACKEND_FINISH_HOOKS := $(FLOW_OUT)/settings-finishing flow/finish_names.tcl
 cts: $(BACKEND_CTS_ODB)
 grt: $(BACKEND_GRT_ODB)
 route: $(BACKEND_ROUTED_ODB)
-eco: $(BACKEND_ECO_ODB)
+eco: $(BACKEND_PORTS_ODB)
 finish: $(BACKEND_FINAL_GDS)
 
 # ------------------------------------------------------------ clock tree
@@ -146,8 +147,18 @@ $(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl flow/eco_shift_hol
 	done
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# One more round whose shift session also delays the APB input registers,
+# which no shift-only pin reaches (flow/eco_shift_ports.tcl).
+$(BACKEND_PORTS_ODB): $(BACKEND_ECO_ODB) flow/eco_shift_ports.tcl
+	cp $(BACKEND_ECO_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
+	round=$$(( $(ECO_ROUNDS) + 1 )); \
+	ECO_ROUND=$$round ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_extract && \
+	ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_ports.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_shift && \
+	ECO_ROUND=$$round ECO_STEP=repair ECO_MARKER_RETRIES=$(ECO_MARKER_RETRIES) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$round
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
 # ------------------------------------------------------------ final database and GDS
-$(BACKEND_FINAL_GDS): $(BACKEND_ECO_ODB) $(BACKEND_FINISH_HOOKS)
+$(BACKEND_FINAL_GDS): $(BACKEND_PORTS_ODB) $(BACKEND_FINISH_HOOKS)
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
