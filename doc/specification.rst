@@ -1398,6 +1398,16 @@ mode on its extraction, where no repair estimate applies, and puts delay
 cells on those pins until they reach the hold target on that extraction,
 0.11 ns (``ECO_SHIFT_HOLD_MARGIN``).
 
+In shift the APB inputs are timed against ``clk`` at its mean arrival, and
+the bridge's request registers take ``clk`` through the test clock mux and
+the bridge's hold gate, about 0.3 ns later. Their port feeds the D pin
+directly, so these paths have no shift-only pin, and the function repair
+times them against ``pclk``. A fifth ECO round, after the four above, also
+puts delay cells on the D pins of these registers. The functional path from
+the same port keeps the APB budget of 9 ns of the 20 ns ``pclk`` period. A
+delay cell (``sg13g2_dlygate4sd3_1``) takes 0.54 to 0.71 ns at slow on a light
+load by its Liberty tables, so the four that a pin may get add under 3 ns.
+
 
 14 Protocol models
 ===============================================================================

@@ -12,8 +12,8 @@
 # adds the D pin of each register under the margin whose path starts at an
 # APB input. A delay cell there also lengthens the functional path from the
 # same port, which has the APB budget of 9 ns of the 20 ns pclk period
-# (constraints/common.tcl); four delay cells at most add about 2.4 ns at
-# slow.
+# (constraints/common.tcl); the four delay cells that a pin may get add
+# under 3 ns at slow.
 source [file join [file dirname [info script]] eco_shift_hold.tcl]
 
 # ------------------------------------------------------------ APB input registers
