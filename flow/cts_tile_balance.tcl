@@ -18,6 +18,9 @@ namespace eval tile_balance {
   variable step       0.08
   variable offsets    [dict create]
   variable captured   [dict create]
+  variable early      [dict create]
+  variable early_most 0.2
+  variable most_moves 60
 }
 
 proc tile_balance::update {} {
@@ -106,6 +109,7 @@ proc tile_balance::targets {roots} {
   variable fixed
   variable offsets
   variable captured
+  variable early
   set latest [dict create clk -1e9 pclk -1e9]
   set arrivals [dict create]
   foreach root $roots {
@@ -126,7 +130,8 @@ proc tile_balance::targets {roots} {
       if {[dict exists $captured $name]} { set capture [expr {$capture + [dict get $captured $name]}] }
       dict set wanted $name [expr {$capture - $advance - $offset}]
     } else {
-      dict set wanted $name [expr {[dict get $latest $clock] - $offset}]
+      set shift [expr {[dict exists $early $name] ? [dict get $early $name] : 0.0}]
+      dict set wanted $name [expr {[dict get $latest $clock] - $offset - $shift}]
     }
   }
   return [list $arrivals $wanted]
@@ -266,6 +271,7 @@ proc tile_balance::run {} {
   fit $roots 1
   trim $roots
   report $roots
+  choose_early $roots
   route $roots
 }
 
@@ -427,4 +433,248 @@ proc tile_balance::route {roots} {
   fit $roots 0
   trim $roots
   report $roots
+}
+
+# ------------------------------------------------------------ early roots for gate enables
+# A gate copy is clocked at its root, about 0.45 ns at slow before its
+# registers, so an enable launched at the common latency loses that time.
+# A root whose registers launch a failing enable may be clocked up to
+# early_most before the others, by half the difference between the worst
+# setup slack of paths into its registers and out of them. The skew stays
+# as it was, because the earliest sinks are the SRAM clock pins, 0.3 ns
+# less a pad's tolerance (0.06 ns) before their capture flops, so a root
+# 0.2 ns early, with its own pad tolerance and spread (0.06 and 0.07 ns),
+# still lies after them. Paths launched from such a root lose the same
+# time at hold.
+proc tile_balance::choose_early {roots} {
+  variable early
+  variable early_most
+  update
+  set owner [dict create]
+  set members [dict create]
+  set enables {}
+  foreach root $roots {
+    lassign $root name cell input pins clock
+    if {$clock ne "clk"} continue
+    foreach pin $pins {
+      dict set owner [file dirname $pin] $name
+      dict lappend members $name [file dirname $pin]
+    }
+    if {$input eq "CLK"} { lappend enables {*}[get_pins -quiet [$cell getName]/GATE] }
+  }
+  set launch [dict create]
+  if {[llength $enables] == 0} return
+  foreach path_end [find_timing_paths -path_delay max -to $enables -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [string map {[ \\[ ] \\]} [get_full_name [get_property $path_end startpoint]]]
+    set register [file dirname $start]
+    if {![dict exists $owner $register]} continue
+    set name [dict get $owner $register]
+    set slack [get_property $path_end slack]
+    if {![dict exists $launch $name] || $slack < [dict get $launch $name]} { dict set launch $name $slack }
+  }
+  set block [ord::get_db_block]
+  dict for {name enable_slack} $launch {
+    set cells {}
+    foreach register [dict get $members $name] { lappend cells {*}[get_cells -quiet $register] }
+    # One path a group (clk, asynchronous), and each search frees the paths
+    # of the one before
+    set capture_slack 1.0
+    foreach path_end [find_timing_paths -path_delay max -to $cells -group_path_count 1 -endpoint_path_count 1] {
+      set capture_slack [expr {min($capture_slack, [get_property $path_end slack])}]
+    }
+    set launch_slack $enable_slack
+    foreach path_end [find_timing_paths -path_delay max -from $cells -group_path_count 1 -endpoint_path_count 1] {
+      set launch_slack [expr {min($launch_slack, [get_property $path_end slack])}]
+    }
+    set shift [expr {min($early_most, max(0.0, ($capture_slack - $launch_slack) / 2.0))}]
+    utl::report [format "early root %-40s enable slack %.3f, launch %.3f, capture %.3f ns: %.3f ns early" \
+      $name $enable_slack $launch_slack $capture_slack $shift]
+    if {$shift < 0.02} continue
+    dict set early $name $shift
+    set cell [[[$block findNet $name] getFirstOutput] getInst]
+    odb::dbDoubleProperty_create $cell clock_early $shift
+  }
+  utl::info FLW 928 "[dict size $early] roots clocked early for the gate enables they launch"
+}
+
+# ------------------------------------------------------------ last trim on the global routes
+# Run by route_repair.tcl on its first full route, ahead of its later
+# passes. The global route stage routes the design again, and some roots
+# moved by up to 0.28 ns between the tree stage's route and that one. Each
+# root may lose or gain one pad, and an early root keeps its pads.
+proc tile_balance::routed_roots {} {
+  variable pads
+  variable followers
+  set block [ord::get_db_block]
+  set apb [$block findNet u_apb_bridge.apb_clk]
+  set pads [dict create]
+  set followers [dict create]
+  set result {}
+  set inputs [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set input CLK
+      set output GCLK
+    } elseif {[string match clock_root_* $name] || [string match clock_advance_* $name]} {
+      set input A
+      set output X
+    } else {
+      continue
+    }
+    set chain {}
+    for {set index 0} {[set pad [$block findInst clock_pad_[$inst getId]_$index]] ne "NULL"} {incr index} {
+      lappend chain $pad
+    }
+    dict set pads $name $chain
+    set head [expr {[llength $chain] > 0 ? [[[lindex $chain 0] findITerm A] getNet] : [[$inst findITerm $input] getNet]}]
+    set net [[$inst findITerm $output] getNet]
+    if {[string match clock_advance_* $name]} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+      }
+      lappend result [list $name $inst A $pins macro $head]
+    } else {
+      set clock [expr {$head eq $apb ? "pclk" : "clk"}]
+      lappend result [list $name $inst $input [registers $net] $clock $head]
+      dict set inputs [[$inst findITerm $input] getNet] $name
+    }
+  }
+  foreach root $result {
+    lassign $root name cell input pins clock head
+    if {$clock eq "macro" && [dict exists $inputs $head]} {
+      dict lappend followers [dict get $inputs $head] $root
+    }
+  }
+  return $result
+}
+
+# Move of a sink: its own pad and that of the root it follows
+proc tile_balance::shifted {name shift leader} {
+  set value [expr {[dict exists $shift $name] ? [dict get $shift $name] : 0.0}]
+  if {[dict exists $leader $name] && [dict exists $shift [dict get $leader $name]]} {
+    set value [expr {$value + [dict get $shift [dict get $leader $name]]}]
+  }
+  return $value
+}
+
+# Skew over the sinks after the moves, with the earliest and latest sink
+proc tile_balance::skew {low high shift leader} {
+  set first 1e9
+  set last -1e9
+  set first_name ""
+  set last_name ""
+  dict for {name value} $low {
+    set moved [shifted $name $shift $leader]
+    if {$value + $moved < $first} {
+      set first [expr {$value + $moved}]
+      set first_name $name
+    }
+    set top [expr {[dict get $high $name] + $moved}]
+    if {$top > $last} {
+      set last $top
+      set last_name $name
+    }
+  }
+  return [list [expr {$last - $first}] $first_name $last_name]
+}
+
+proc tile_balance::routed_trim {} {
+  variable pads
+  variable followers
+  variable parasitics
+  variable most_moves
+  set parasitics -global_routing
+  update
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  set roots [routed_roots]
+
+  # Sink arrivals on the routes, and what one pad more or less would move
+  set low [dict create]
+  set high [dict create]
+  set removal [dict create]
+  set steps {}
+  set leader [dict create]
+  set frozen [dict create]
+  foreach root $roots {
+    lassign $root name cell input pins clock
+    if {$clock eq "pclk"} continue
+    set values [lsort -real [lmap pin $pins {clock_balance::arrival $pin}]]
+    dict set low $name [lindex $values 0]
+    dict set high $name [lindex $values end]
+    set chain [dict get $pads $name]
+    if {[llength $chain] > 0} {
+      set delay [expr {[clock_balance::arrival [$cell getName]/$input] - [clock_balance::arrival [[lindex $chain end] getName]/A]}]
+      dict set removal $name $delay
+      if {[[[lindex $chain end] getMaster] getName] eq "sg13g2_buf_2"} { lappend steps $delay }
+    }
+    set property [odb::dbDoubleProperty_find $cell clock_early]
+    if {$property ne "NULL" && $property ne ""} { dict set frozen $name 1 }
+  }
+  dict for {name list} $followers {
+    foreach follower $list { dict set leader [lindex $follower 0] $name }
+  }
+  set step [expr {[llength $steps] > 0 ? [mean $steps] : 0.1}]
+
+  # The latest roots lie close together, so a pad off the latest alone
+  # gains little. Pads come off the latest roots in turn, and the count
+  # with the narrowest skew is kept. Then pads go onto the earliest
+  # register roots the same way. An SRAM moves only with the root it
+  # follows, so that its advance stays. One greedy move at a time stopped
+  # after three moves on roots that differed by less than 5 ps.
+  set shift [dict create]
+  lassign [skew $low $high $shift $leader] before
+  set spread $before
+  set late {}
+  set early_sinks {}
+  dict for {name value} $high {
+    if {[dict exists $leader $name] || [string match clock_advance_* $name]} continue
+    lappend late [list $name $value]
+    lappend early_sinks [list $name [dict get $low $name]]
+  }
+  set trial $shift
+  set count 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    set name [lindex $entry 0]
+    if {[incr count] > $most_moves || [dict exists $frozen $name] || ![dict exists $removal $name]} break
+    dict set trial $name [expr {-[dict get $removal $name]}]
+    set value [lindex [skew $low $high $trial $leader] 0]
+    if {$value < $spread - 0.001} {
+      set shift $trial
+      set spread $value
+    }
+  }
+  set trial $shift
+  set count 0
+  foreach entry [lsort -real -increasing -index 1 $early_sinks] {
+    set name [lindex $entry 0]
+    if {[incr count] > $most_moves || [dict exists $frozen $name] || [dict exists $trial $name]} break
+    dict set trial $name $step
+    set value [lindex [skew $low $high $trial $leader] 0]
+    if {$value < $spread - 0.001} {
+      set shift $trial
+      set spread $value
+    }
+  }
+
+  # Apply the moves, then route the changed nets
+  foreach root $roots {
+    set name [lindex $root 0]
+    if {![dict exists $shift $name]} continue
+    set count [llength [dict get $pads $name]]
+    set count [expr {[dict get $shift $name] > 0 ? $count + 1 : $count - 1}]
+    utl::report [format "routed trim %-60s %d pads, sinks %.3f to %.3f ns, moved by %+.3f ns" \
+      $name $count [dict get $low $name] [dict get $high $name] [dict get $shift $name]]
+    set_pads $root $count
+    foreach pad [dict get $pads $name] {
+      set net [[$pad findITerm X] getNet]
+      if {$rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $rule }
+    }
+  }
+  utl::info FLW 929 [format "routed trim: %d pads moved, pad step %.3f ns, clk skew on the routes %.3f ns, %.3f ns expected" \
+    [dict size $shift] $step $before $spread]
+  return [dict size $shift]
 }

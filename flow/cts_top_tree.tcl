@@ -114,6 +114,25 @@ foreach name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] 
   set ::clock_capture_flops($name) $flops
 }
 
+# Capture gate of each SRAM, the gate above most of its capture flops
+set capture_gates [dict create]
+foreach name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
+  set count [dict create]
+  foreach flop $::clock_capture_flops($name) {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [top_is_gate [$driver getInst]]} { dict incr count [$driver getInst] }
+  }
+  if {[dict size $count] == 0} continue
+  set gate [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+  dict set capture_gates $gate $name
+
+  # The pads set the SRAM against every register of its capture gate. The
+  # flops nearest its read data were only a few of them (5 of 64 on bitmap
+  # macro 0), and its clock pins came after some of the others.
+  set ::clock_capture_flops($name) [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$load isInputSignal] && [top_is_flop [$load getInst]] ? [$load getInst] : [continue]}}]
+}
+
 # ------------------------------------------------------------ top tree
 # A buffered node is a sg13g2_buf_16 at its geometric point, and the others
 # only join wires. The tap stands at the centre of its tile's sinks. Nodes
@@ -203,8 +222,20 @@ dict for {key pins} $gated {
 dict for {gate tiles} $gate_tiles {
   set tiles [lsort -integer -decreasing -index 1 $tiles]
   set owners [dict create]
+
+  # An SRAM's capture gate is not copied. Its registers, spread along the
+  # macro's edge over up to nine tiles, stay on one root, which the SRAM
+  # buffer follows where that root stands near the SRAM's clock pins.
+  # Copied, the SRAM followed the copy with most capture flops and the
+  # others kept only the top tree in common with it (bitmap macro 0 read
+  # paths, -0.43 ns on the global routes).
+  if {[dict exists $capture_gates $gate]} {
+    foreach entry $tiles { dict set owners [lindex $entry 0] [lindex $tiles 0 0] }
+    set hung_tiles [expr {$hung_tiles + [llength $tiles] - 1}]
+  }
   foreach entry $tiles {
     lassign $entry tile count
+    if {[dict exists $owners $tile]} continue
     set points [lmap iterm [dict get $gated [list $gate $tile]] {top_centre [$iterm getInst]}]
     lassign [top_centroid $points] cx cy
     set nearest ""
@@ -397,8 +428,10 @@ utl::info FLW 943 "local trees: [llength $roots] roots, $mid_count middle and $l
 # the last pad of its root (sg13g2_buf_2), and that root's chain swung
 # between two pads and none from round to round. A root more than
 # follow_reach from the SRAM's clock pins is not followed, and the buffer
-# stays at the pins on the tap: bitmap macro 0 followed a root whose wire
-# to its pins left it 0.28 ns later than its target.
+# stays at the pins on the nearest tap: bitmap macro 0 followed a root
+# whose wire to its pins left it 0.28 ns later than its target, and its
+# buffer beside a capture gate far from its clock pins drove them at
+# 0.46 ns of slew.
 set follow_reach [expr {200 * [$block getDbUnitsPerMicron]}]
 set advance {}
 foreach entry $::clock_advance {
@@ -408,6 +441,17 @@ foreach entry $::clock_advance {
   lassign [top_centre [[[$block findNet $leader] getFirstOutput] getInst]] leader_x leader_y
   if {abs($x - $leader_x) + abs($y - $leader_y) > $follow_reach} {
     set leader ""
+    set nearest ""
+    dict for {tile tap} $taps {
+      lassign $tap tap_net tap_x tap_y
+      set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$nearest eq "" || $length < $distance} {
+        set nearest $tap_net
+        set distance $length
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $nearest
   } else {
     top_place $buffer $leader_x $leader_y
   }

@@ -49,6 +49,22 @@ detailed_placement
 # whole design is routed again with the stage's own settings.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Tile tree: pads trimmed on these routes, one a root at most, before the
+# later passes repair what the trim moved. After the trim's edits the next
+# repair stopped with EST-0104 (inconsistent parasitics state), whether the
+# changed nets were routed incrementally or the design in full, until the
+# parasitics were estimated once from placement, as the tree stage does
+# after its own edits.
+if {[info exists ::env(CTS_TILE_TREE)] && $::env(CTS_TILE_TREE)} {
+  source [file join [file dirname [info script]] cts_balance.tcl]
+  source [file join [file dirname [info script]] cts_tile_balance.tcl]
+  if {[tile_balance::routed_trim] > 0} {
+    detailed_placement
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -placement
+  }
+}
+
 # Later passes. Each full route gives some nets new detours, so the passes
 # after the first route only the nets that the repair and the legalization
 # changed, as the stock global-route stage does, while the rest keep their
