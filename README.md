@@ -67,13 +67,14 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
 - Clock tree. The structure of specification section 12 (an H-tree to one
   tap per tile, gates copied per tile, two-level local trees, pads to one
   latency) is an off-by-default trial (`CTS_TILE_TREE=1`). Its latest
-  version passes the skew limit on global routes at every corner for both
-  clocks (clk 0.549 / 0.361 / 0.257 ns, pclk 0.130 ns at slow), but its
-  global route repair ends at -0.535 ns of setup against -0.012 ns for the
-  tree builder's tree on the same RTL, lost on the gate enables, on CRC
-  paths across the die and on bitmap macro 0's read paths
-  (runs/backend-24-clock-tiles.rst, runs/backend-26-tile-enables.rst). The
-  design review's section 4 lists its open findings.
+  version (v9, runs/backend-27-tile-capture-roots.rst) keeps each SRAM's
+  capture gate on one root, clocks the roots that launch failing gate
+  enables up to 0.2 ns early and trims the pads on the global routes. On the
+  global routes it passes the skew limit at every corner for both clocks
+  (clk 0.511 / 0.334 / 0.233 ns, pclk 0.131 ns at slow) and its global route
+  repair ends at -0.069 ns of setup, against -0.012 ns for the tree
+  builder's tree in signoff-14. It has not been routed in detail or signed
+  off. The design review's section 4 lists its open findings.
 - RTL. Six defects at mode, reset and register edges are repaired (the BIST
   drain, a source sector dropped in the drain, a CTRL write in the cycle in
   which DONE clears CLONE, BUSY and the idle-only writes under host
@@ -83,7 +84,16 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
 - Flow. The scan ports keep their buffers through the scan restitch; a
   trunk net on which the global router stops keeps its rule for the
   detailed route; the ECO repairs shift-only hold paths on its extraction
-  (flow/eco_shift_hold.tcl) in four rounds.
+  (flow/eco_shift_hold.tcl) in four rounds, sets the port budgets again on
+  its extracted tree, and in a fifth round puts delay cells on the APB
+  request registers, whose shift hold no shift-only pin reaches
+  (flow/eco_shift_ports.tcl, specification section 13.6).
+- Survivors. The three mutants that the sign-off's draw leaves alive (16,
+  27 and 97) are each proved to change no output, by a miter of the RTL
+  against the mutated copy (abc pdr or k-induction), and each proof fails
+  on an observable mutant (`make test-formal`, part of `make test`,
+  tests/formal/README.rst). The sign-off command does not read these
+  proofs and still lists the three as survivors.
 
 signoff-14, the latest build (`make signoff NUM_CORES=11 JOBS=11` in a
 clean clone of `61770c9` from an empty build folder, runs/signoff-14.rst),
@@ -160,7 +170,7 @@ of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the own tests (CRC, signature polynomials, BIST fault detection and its signature compare timing, APB crossing under resets, reference model), synthesis, floorplan and placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the own tests (CRC, signature polynomials, BIST fault detection and its signature compare timing, APB crossing under resets, reference model, survivor proofs), synthesis, floorplan and placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes); `make model-mutant` shows each faulty variant caught |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` makes the last repairs on the routed database on extracted parasitics |
 | `make views` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode |
@@ -171,7 +181,7 @@ of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
 The tools needed are those installed on the build machine: the `signoff`
 command (the project's sign-off; only its SIGNOFF PASS counts), OpenROAD and
 OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout, Python 3 and `rumur` (Debian package, for `make model`). `.ci/run`
+KLayout, SymbiYosys with Yices and ABC (`make test-formal`), Python 3 and `rumur` (Debian package, for `make model`). `.ci/run`
 installs the Debian packages that CI uses and calls `make test`.
 
 ## Documents
