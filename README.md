@@ -95,31 +95,39 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   tests/formal/README.rst). The sign-off command does not read these
   proofs and still lists the three as survivors.
 
-signoff-14, the latest build (`make signoff NUM_CORES=11 JOBS=11` in a
-clean clone of `61770c9` from an empty build folder, runs/signoff-14.rst),
-ended with SIGNOFF FAIL. Setup is +0.086 ns at slow, the detailed route and
-every ECO round ended with no marker, and DRC, LVS, antenna, routing,
-crossings, gatesim, equivalence, bench, coverage and mutants passed. Its
-misses, each with its row in `signoff/pending`:
+signoff-15, the latest build (`make signoff NUM_CORES=11 JOBS=11` in a
+clean clone of `fbee814` from an empty build folder, its ECO from `423f418`
+after two fixes made while it ran; three make calls, runs/signoff-15.rst),
+ended with **SIGNOFF FAIL**, on routing, DRC and LVS in one spot. Setup is
++0.042 ns at slow and hold +0.108 ns at fast (+0.110 ns in shift), both
+within the margins of specification section 13.6 (`make check-margins`
+passes), no net lacks parasitics, and power (262.6 mW) and static IR drop
+(1.228%, an estimate) ran and pass. Its misses, each with its row in
+`signoff/pending`:
 
-- Hold at fast -0.014 ns in func, bist and shift on `host_data[71]` into
-  the host port buffer (3 endpoints). The ECO had taken the port budgets
-  before it read its parasitics and read the path at +0.074 ns.
-- Parasitics, power and IR: an ECO buffer at an SRAM output was named after
-  the bus pin `A_DOUT[28]`, which the netlist and SPEF spell apart, so two
-  nets had no parasitics and the power and IR run stopped. There is no
-  power, IR or EM figure for this build.
+- Routing, DRC and LVS: 22 Metal4 and 3 Metal5 shorts, 3 TopMetal1
+  spacings (3 TM1.b in DRC) and 2 LVS shorts over stripe bank 0 slice 0,
+  on peer_data port nets whose hold buffers the ECO moved to the pins at
+  the south edge, so that their wires to the port buffers above the macro
+  were routed again in every ECO round.
 - Own checks: clock skew (`make check-clock`, row `clock_skew`) clk
-  0.914 ns at slow and 0.621 ns at typical against 0.6 ns (0.479 ns at fast
-  passes), pclk 0.627 ns at slow, insertion 2.991 ns; closure margins
-  (`make check-margins`, row `closure_margins`) on the hold miss above; EM
-  (`make check-em` and the hand-off IR and EM reports, row `supply_em`),
-  which need the IR run.
+  1.103 / 0.860 / 0.693 ns at slow / typical / fast against 0.6 ns, pclk
+  0.623 ns at slow; clock insertion (row `clock_insertion`) 3.090 ns at
+  slow against 3.0 ns.
 
-The floorplan, scan shift, four-state, trunk width (1,134 trunk nets),
-views read-back and views-compare checks passed on it. Both ECO faults are
-mended on the main branch at `cb64774` (the constraints are read again
-after the parasitics; the names carry no bracket), not yet in a build.
+The floorplan, scan shift, four-state, EM, trunk width and margins checks
+passed on it, and so did the hand-off views with their IR and EM reports
+(1.534% of drop at 1.25 times the peak, an estimate), the views' read-back
+and views-compare. Hold and setup pass sign-off in this build, so the
+slack, parasitics, power and IR rows left `signoff/pending`.
+
+A probe with a stricter copy of the kit's antenna deck (a diode counted
+only once the net reaches it) on signoff-14's GDS found 10 gates over the
+ratio of 200 and 5 over 220 (at most 238.8), nine of them inside SRAMs at
+address inputs; the kit's deck and the sign-off's antenna check pass them
+(runs/signoff-15.rst, section "Probes"). Two builds of one flow also parted
+in the tree stage's detailed placement, whose mirroring step mirrored one
+cell more in signoff-15 than in signoff-14 from the same inputs.
 
 The hand-off views of signoff-12, timed in OpenSTA (`make views-readback`),
 read -0.140 ns of worst func setup at slow where sign-off reads +0.050 ns.
