@@ -118,13 +118,13 @@ passes), no net lacks parasitics, and power (262.6 mW) and static IR drop
 The floorplan, scan shift, four-state, EM, trunk width and margins checks
 passed on it, and so did the hand-off views with their IR and EM reports
 (1.534% of drop at 1.25 times the peak, an estimate), the views' read-back
-and views-compare. Hold and setup pass sign-off in this build, so the
-slack, parasitics, power and IR rows left `signoff/pending`.
+and views-compare. Slack, parasitics, power and IR pass in this build, so
+their rows left `signoff/pending`.
 
 A probe with a stricter copy of the kit's antenna deck (a diode counted
 only once the net reaches it) on signoff-14's GDS found 10 gates over the
-ratio of 200 and 5 over 220 (at most 238.8), nine of them inside SRAMs at
-address inputs; the kit's deck and the sign-off's antenna check pass them
+ratio of 200 and 5 over 220 (at most 238.8), nine of them inside SRAMs,
+eight at address inputs; the kit's deck and the sign-off's antenna check pass them
 (runs/signoff-15.rst, section "Probes"). Two builds of one flow also parted
 in the tree stage's detailed placement, whose mirroring step mirrored one
 cell more in signoff-15 than in signoff-14 from the same inputs.
