@@ -67,7 +67,8 @@ request registers under the hold target, the worst at -0.114 ns (round 1):
 The port feeds the register's D pin through its input buffer, so the
 session found no shift-only pin, and the function repair times the path
 against ``pclk``. In signoff-14's final database the same path had a hold
-buffer from the function repair and +0.358 ns. ``79b489d`` adds a fifth ECO
+buffer from the function repair and read +0.358 ns in shift at fast on
+sign-off's parasitics. ``79b489d`` adds a fifth ECO
 round whose shift session also lists these D pins
 (specification section 13.6). Round 5 of this build listed 27.
 
