@@ -137,7 +137,7 @@ export ECO_ADVANCE_RETAP_ROUND ?= 3
 # (runs/backend-17-mixed-nets-eco.rst).
 ECO_MARKER_RETRIES ?= 0
 
-$(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl flow/eco_shift_hold.tcl flow/eco_constraints.tcl flow/finish_names.tcl flow/antenna_threads.tcl \
+$(BACKEND_ECO_ODB): $(BACKEND_ROUTED_ODB) flow/finish_eco.tcl flow/eco_shift_hold.tcl flow/eco_constraints.tcl flow/eco_port_nets.tcl flow/finish_names.tcl flow/antenna_threads.tcl \
                     $(FLOW_OUT)/dce_flow.sdc constraints/shift.sdc
 	cp $(BACKEND_ROUTED_ODB) $(FLOW_RESULTS)/5_4_pre_eco.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \

@@ -27,6 +27,7 @@ set results $::env(RESULTS_DIR)
 source [file join [file dirname [info script]] finish_names.tcl]
 source [file join [file dirname [info script]] antenna_threads.tcl]
 source [file join [file dirname [info script]] eco_constraints.tcl]
+source [file join [file dirname [info script]] eco_port_nets.tcl]
 
 # The project's constraints are read again on the built tree, as after the
 # clock tree stage, so that a constraint changed since the route (such as
@@ -481,8 +482,13 @@ if {$::env(ECO_STEP) ne "route"} {
   if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
   }
+  # Port nets and their cells are held through the setup sizing, the nets
+  # also through the hold repair (flow/eco_port_nets.tcl)
+  set port_objects [eco_port_objects]
+  eco_port_hold $port_objects 1 {nets cells}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  eco_port_hold $port_objects 0 cells
 
   # ------------------------------------------------------------ shift hold
   # Each listed pin is used only in shift, so its delay cells cost func
@@ -542,6 +548,7 @@ if {$::env(ECO_STEP) ne "route"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
   rename design_is_routed {}
   rename eco_design_is_routed design_is_routed
+  eco_port_hold $port_objects 0 nets
 
   # The setup buffers are placed last: a net made here has no parasitics,
   # and with 17 such nets ahead of the repairs (a trial on signoff-07's
@@ -555,26 +562,8 @@ if {$::env(ECO_STEP) ne "route"} {
   set added [eco_buffer_drivers $setup_drivers setup]
   utl::info FLW 985 "ECO: $added buffers at drivers on setup misses that cannot be resized further"
 
-  # A hold buffer on a port net stands beside its load, so the port's wire
-  # runs from the edge to it. Two of signoff-05's five antenna nets were such
-  # port nets (src_data[27], host_data[68]). Each new buffer driven from a
-  # port moves to the pin before legalization.
-  set core [$block getCoreArea]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $::eco_cells [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set ports [[$iterm getNet] getBTerms]
-      if {[llength $ports] == 0} continue
-      set pin_box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
-      set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-      set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  utl::info FLW 978 "ECO: $moved hold buffers on port nets moved to their pins"
+  # No new cell stands on a port net (flow/eco_port_nets.tcl)
+  eco_check_port_nets $::eco_cells
 
   # Unchanged cells are locked while the new and resized ones are legalized
   set locked {}
