@@ -59,13 +59,14 @@ proc eco_port_hold {objects hold what} {
 }
 
 # Stops with FLW-0978 when a cell that is not a key of the dict known
-# (cell name to anything: the cells before the edits) stands on a port net.
+# (cell name to anything: the cells before the edits) stands on a signal
+# port net.
 proc eco_check_port_nets {known} {
   set block [ord::get_db_block]
   set found {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
       if {![dict exists $known $name]} { lappend found "$name on [$net getName]" }
