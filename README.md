@@ -51,7 +51,8 @@ derives the closure margins from this spread (0.05 ns of hold at fast,
 0.02 ns of setup at slow); `make check-margins` holds a build to them, and
 signoff-12 itself does not meet the hold margin (+0.037 ns).
 
-Work toward release 1.1 on the main branch, not yet in a passing build:
+Work toward release 1.1 on the main branch (its latest build, signoff-16,
+below, passes the sign-off command and fails two own checks):
 
 - Repeatability. A repeat of signoff-12's flow from its own databases on
   this machine matched it in content through the unrepaired global route
@@ -87,7 +88,12 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   (flow/eco_shift_hold.tcl) in four rounds, sets the port budgets again on
   its extracted tree, and in a fifth round puts delay cells on the APB
   request registers, whose shift hold no shift-only pin reaches
-  (flow/eco_shift_ports.tcl, specification section 13.6).
+  (flow/eco_shift_ports.tcl, specification section 13.6). The ECO holds
+  every signal port net through its setup sizing and hold repair, so that
+  hold delay goes after a port's buffer and the port nets keep the wires
+  of the detailed route (flow/eco_port_nets.tcl); a round stops if a new
+  cell stands on a port net (scripts/eco_port_probe.tcl shows the check
+  stop on an unheld repair).
 - Survivors. The three mutants that the sign-off's draw leaves alive (16,
   27 and 97) are each proved to change no output, by a miter of the RTL
   against the mutated copy (abc pdr or k-induction), and each proof fails
@@ -95,31 +101,35 @@ Work toward release 1.1 on the main branch, not yet in a passing build:
   tests/formal/README.rst). The sign-off command does not read these
   proofs and still lists the three as survivors.
 
-signoff-15, the latest build (`make signoff NUM_CORES=11 JOBS=11` in a
-clean clone of `fbee814` from an empty build folder, its ECO from `423f418`
-after two fixes made while it ran; three make calls, runs/signoff-15.rst),
-ended with **SIGNOFF FAIL**, on routing, DRC and LVS in one spot. Setup is
-+0.042 ns at slow and hold +0.108 ns at fast (+0.110 ns in shift), both
-within the margins of specification section 13.6 (`make check-margins`
-passes), no net lacks parasitics, and power (262.6 mW) and static IR drop
-(1.228%, an estimate) ran and pass. Its misses, each with its row in
-`signoff/pending`:
+signoff-16, the latest build (`make signoff NUM_CORES=12 JOBS=12` in a
+clean clone from an empty build folder: the flow of `4d3ebd6` through the
+detailed route, its ECO from `ffe3cac`; runs/signoff-16.rst), routed clean:
+no routing violation, short or open, no DRC marker (590 rules), LVS clean,
+no antenna net, in every ECO round 0 markers after the route. Its sign-off
+run failed only on six pending rows of signoff-15 that covered nothing any
+more; with those rows removed, `signoff run signoff/dce.toml` on the same
+build gave **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt, levels and
+faults not applicable in the clone). Setup is +0.106 ns at slow and hold +0.076 ns
+at fast in every mode, within the margins of specification section 13.6
+(`make check-margins` passes); power 261.3 mW, static IR drop 1.226% (an
+estimate). Its misses, each with its row in `signoff/pending`:
 
-- Routing, DRC and LVS: 22 Metal4 and 3 Metal5 shorts, 3 TopMetal1
-  spacings (3 TM1.b in DRC) and 2 LVS shorts over stripe bank 0 slice 0,
-  on peer_data port nets whose hold buffers the ECO moved to the pins at
-  the south edge, so that their wires to the port buffers above the macro
-  were routed again in every ECO round.
 - Own checks: clock skew (`make check-clock`, row `clock_skew`) clk
-  1.103 / 0.860 / 0.693 ns at slow / typical / fast against 0.6 ns, pclk
-  0.623 ns at slow; clock insertion (row `clock_insertion`) 3.090 ns at
+  0.897 / 0.622 / 0.468 ns at slow / typical / fast against 0.6 ns, pclk
+  0.627 ns at slow; clock insertion (row `clock_insertion`) 3.026 ns at
   slow against 3.0 ns.
 
 The floorplan, scan shift, four-state, EM, trunk width and margins checks
-passed on it, and so did the hand-off views with their IR and EM reports
-(1.534% of drop at 1.25 times the peak, an estimate), the views' read-back
-and views-compare. Slack, parasitics, power and IR pass in this build, so
-their rows left `signoff/pending`.
+passed on it, and so did the hand-off views with their IR and EM reports,
+the views' read-back and views-compare. The routing faults of signoff-15
+(shorts over stripe bank 0 slice 0 on peer_data port nets) came from the
+ECO's hold delay on the port nets, which are now held; the faults reported
+for two builds of `4d3ebd6` on other machines lie in the same spot, on
+peer_data[67] among others (their logs were not read here). That is one
+build's result: another build may part from this one (signoff-15, at 11
+threads, parted from it at the placement), and port nets whose cells the
+ECO's electrical fixes or antenna repair change are still routed again
+(four in this build, none with a marker).
 
 A probe with a stricter copy of the kit's antenna deck (a diode counted
 only once the net reaches it) on signoff-14's GDS found 10 gates over the
