@@ -156,9 +156,9 @@ electrical, sdc, clocks
 =============================  ===============================================
 
 Setup and hold meet the margins of specification section 13.6 (+0.02 and
-+0.05 ns): ``make check-margins`` passed. The run's ``--record`` wrote this
-build's figures to runs/signoff.csv in the clone; the main branch keeps
-signoff-12's record there, the release's.
++0.05 ns): ``make check-margins`` passed. The run's ``--record`` wrote this build's figures to runs/signoff.csv in
+the clone; that file is committed on the main branch with this record, in
+place of signoff-12's (release 1.0's record stays in ``2475b02``).
 
 The six rows were removed (``8d97d23``). Call 4 ran the command again on
 the same build with the pending file of that commit; its result is in the

@@ -157,9 +157,12 @@ findings are in runs/history.rst and the run records.
 
 ## Targets and results
 
-Figures come from signoff-12. The limits are the requirements' and those
-of `signoff/dce.limits.toml`; runs are listed in `runs/runs.csv`, and
-`runs/signoff.csv` holds the figures that the sign-off command recorded.
+Figures come from signoff-12, the release build. The limits are the
+requirements' and those of `signoff/dce.limits.toml`; runs are listed in
+`runs/runs.csv`. `runs/signoff.csv` holds the figures that the sign-off
+command recorded for signoff-16, the latest build (written by its
+`--record` run, runs/signoff-16.rst); release 1.0's record is the one in
+commit `2475b02`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
