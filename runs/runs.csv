@@ -95,4 +95,4 @@ backend-26-tile-v5,bd96e25,tile tree v5 on a placement of b528605 (trial; global
 signoff-14,61770c9,make signoff from an empty build (SIGNOFF FAIL: hold at fast -0.014 ns on host_data[71] in every mode; parasitics/power/IR stopped on an ECO buffer named after a bus pin; check-clock clk 0.914 ns at slow; trunk and scan pass),0.086,0.000,-0.014,,0,1174405,60818
 backend-27-tile-v9,fb8d8b9,tile tree v9 on a placement of b528605 (trial; global route repair; check-clock on global routes: clk 0.511/0.334/0.233 ns and pclk 0.131/0.080/0.059 ns all passing; insertion 2.287 ns; worst path bitmap macro 0 read),-0.069,-0.181,-0.111,,,,
 signoff-15,fbee814,make signoff from an empty build with its ECO from 423f418 (three make calls; SIGNOFF FAIL: routing/DRC/LVS shorts over stripe bank 0 slice 0 on peer_data port nets; hold +0.108 ns and setup +0.042 ns meet the margins; check-clock clk 1.103 ns and insertion 3.090 ns at slow),0.042,0.000,0.108,,3,1179411,61213
-signoff-16,ffe3cac,make signoff from an empty build (flow of 4d3ebd6 through the detailed route; SIGNOFF FAIL only on six stale pending rows: routing/DRC/LVS clean; hold +0.076 ns and setup +0.106 ns meet the margins; check-clock clk 0.897 ns and insertion 3.026 ns at slow),0.106,0.000,0.076,,0,1173507,60762
+signoff-16,ffe3cac,make signoff from an empty build (flow of 4d3ebd6 through the detailed route; routing/DRC/LVS clean; SIGNOFF FAIL only on six stale pending rows, SIGNOFF PASS from the main checkout at 88574b5 with its own rows and record; hold +0.076 ns and setup +0.106 ns meet the margins; check-clock clk 0.897 ns and insertion 3.026 ns at slow),0.106,0.000,0.076,,0,1173507,60762

@@ -23,6 +23,11 @@ Call   UTC          What ran
                     the own checks and the hand-off views
 4      01:58-02:15  ``signoff run signoff/dce.toml -j 12`` on the same build
                     after ``8d97d23`` (the pending rows of this build)
+5      02:15-02:40  ``signoff run signoff/dce.toml -j 12`` from the main
+                    checkout at ``f31f167`` on the same build (build folder
+                    linked there), so that the locked limits are compared
+6      02:40-03:07  the same at ``88574b5`` (this build's runs/signoff.csv),
+                    ``-j 6``
 =====  ===========  ===========================================================
 
 ``35907b2`` and ``ffe3cac`` change only the ECO's scripts
@@ -173,6 +178,15 @@ ended with **SIGNOFF PASS**: 29 passed (routing 6 of 6, DRC 3 of 3, LVS
 11 of 11 among them); not applicable: lock, frozen, rebuilt, levels and
 faults (the clone has no locked file beside it).
 
+Call 5, from the main checkout with the locked limits compared, passed
+every check but record (lock 2 of 2): the main branch's runs/signoff.csv
+still held release 1.0's figures, and this build's wire length
+(5.653e6 um against 5.858e6) and excepted endpoints (5,046 against 5,084)
+lay outside the record's tolerance. With this build's recorded figures
+committed (``88574b5``), call 6 ended with **SIGNOFF PASS**: 30 passed,
+lock and record among them; not applicable: frozen, rebuilt, levels and
+faults.
+
 Own checks
 ----------
 
@@ -201,6 +215,19 @@ views-compare              COMPARE PASS 6 figures within 10 ps
 The clock tree is the tree builder's, as in signoff-14 and signoff-15;
 neither skew nor insertion was read further in this build. Their rows stay
 in ``signoff/pending`` with these figures.
+
+Probe: ECO round 1 at 8 threads
+-------------------------------
+
+A copy of the clone and of this build's flow folder ran ECO round 1 alone
+from the same routed database at 8 threads (``make -o
+build/flow/base/routed.odb build/flow/base/eco.odb ECO_ROUNDS=1
+NUM_CORES=8``, 02:22 to 03:13; the route's SDC in that copy was the one
+that round 5 had written). It gave the same figures as the build's round 1
+at 12 threads: 253 hold buffers, none on a port net, the same marker counts
+in every pass of its three routes (0 at the end) and 66 diodes, and
++0.078 ns of setup and +0.027 ns of hold on its extraction. The databases
+were not compared, since the build kept no copy of its round 1 result.
 
 Not run
 -------

@@ -107,9 +107,10 @@ detailed route, its ECO from `ffe3cac`; runs/signoff-16.rst), routed clean:
 no routing violation, short or open, no DRC marker (590 rules), LVS clean,
 no antenna net, in every ECO round 0 markers after the route. Its sign-off
 run failed only on six pending rows of signoff-15 that covered nothing any
-more; with those rows removed, `signoff run signoff/dce.toml` on the same
-build gave **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt, levels and
-faults not applicable in the clone). Setup is +0.106 ns at slow and hold +0.076 ns
+more; with those rows removed and this build's figures in
+`runs/signoff.csv`, `signoff run signoff/dce.toml` from the main checkout
+on the same build gave **SIGNOFF PASS** (30 passed, the locked limits
+compared; frozen, rebuilt, levels and faults not applicable). Setup is +0.106 ns at slow and hold +0.076 ns
 at fast in every mode, within the margins of specification section 13.6
 (`make check-margins` passes); power 261.3 mW, static IR drop 1.226% (an
 estimate). Its misses, each with its row in `signoff/pending`:
