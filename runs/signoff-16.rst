@@ -4,8 +4,8 @@ signoff-16: port nets keep their routed wires through the ECO
 ``make signoff NUM_CORES=12 JOBS=12`` in a clean clone of the main branch
 with an empty build folder, on this machine, 27 and 28 December. The flow
 through the detailed route is that of ``4d3ebd6``; the ECO is that of
-``ffe3cac`` (flow/eco_port_nets.tcl). Four calls in the same clone and
-build folder:
+``ffe3cac`` (flow/eco_port_nets.tcl). Six calls on the same build folder,
+four in the clone and two from the main checkout:
 
 =====  ===========  ===========================================================
 Call   UTC          What ran
@@ -77,8 +77,8 @@ held                   8,583           -0.102 ns       passes
 The sizing resized none of the 846 port cells either way. With the
 database's own dont-touch flag on the nets in place of ``set_dont_touch``,
 194 delay cells still stood on port nets; with the port cells also held
-through the hold repair, repair_timing stopped (RSZ-3009, a register whose
-output feeds a held cell). Both ways are out of the flow.
+through the hold repair, repair_timing stopped (RSZ-3009 on the output of
+``u_rebuild.rreq_slot[0]``, a register that drives a held output buffer). Both ways are out of the flow.
 
 Stages
 ------
