@@ -118,7 +118,8 @@ estimate). Its misses, each with its row in `signoff/pending`:
 - Own checks: clock skew (`make check-clock`, row `clock_skew`) clk
   0.897 / 0.622 / 0.468 ns at slow / typical / fast against 0.6 ns, pclk
   0.627 ns at slow; clock insertion (row `clock_insertion`) 3.026 ns at
-  slow against 3.0 ns.
+  slow against 3.0 ns. `make signoff` therefore still ends with an error,
+  from `make check-clock`, after the sign-off command has run.
 
 The floorplan, scan shift, four-state, EM, trunk width and margins checks
 passed on it, and so did the hand-off views with their IR and EM reports,
