@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pair spans exactly the 30 um of a tap. Main TopMetal1 pairs stand at every
 # twelfth of the die width, so a pair lies under each tap at the sixths of
 # the north and south edges. TopMetal2 pairs cross them over every macro row
-# and in every band and channel between the rows.
+# and in every band and channel between the rows. A TopMetal2 pair is two
+# 14 um straps 5 um apart: the kit's recommended rule TM2.bR asks 5 um beside
+# a TopMetal2 line wider than 5 um over a parallel run of more than 50 um,
+# and the pairs run the whole core width. TopMetal1 has no such rule.
 #
 # The rails drop to TopMetal1 through narrow stacks only. In signoff-05 every
 # stack was as wide as its strap, a wall of vias 14 um wide on Metal2 to
@@ -39,10 +42,12 @@ set core_height [expr {[$core dy] / double($dbu)}]
 
 set strap_width   14.0
 set strap_spacing 2.0
+set top2_spacing  5.0
 
 # pdngen measures an offset from the core edge to the centre of the first
 # (VDD) strap, which lies half a strap and half a space before the pair centre.
 set centre_shift [expr {($strap_width + $strap_spacing) / 2}]
+set top2_shift   [expr {($strap_width + $top2_spacing) / 2}]
 
 # Pitches and offsets are rounded to 10 nm, on the manufacturing grid.
 set vertical_pitch  [expr {round($die_width / 12.0 * 100) / 100.0}]
@@ -104,11 +109,11 @@ if {$core_y1 - $band_low >= 30.0} { lappend pair_centres [expr {($band_low + $co
 # north tap stood above its neighbours there, and the macros' Metal5 straps
 # carried the difference at 1.7 times their EM limit on the grid estimate.
 set die_y1 [expr {[$die yMax] / double($dbu)}]
-lappend pair_centres [expr {30.0 + 2.0 + $strap_width + $strap_spacing / 2}] \
-  [expr {$die_y1 - 30.0 - 2.0 - $strap_width - $strap_spacing / 2}]
+lappend pair_centres [expr {30.0 + 2.0 + $strap_width + $top2_spacing / 2}] \
+  [expr {$die_y1 - 30.0 - 2.0 - $strap_width - $top2_spacing / 2}]
 foreach centre $pair_centres {
-  add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
-    -pitch $core_height -offset [expr {round(($centre - $core_y0 - $centre_shift) * 100) / 100.0}] \
+  add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $top2_spacing \
+    -pitch $core_height -offset [expr {round(($centre - $core_y0 - $top2_shift) * 100) / 100.0}] \
     -number_of_straps 1 -starts_with POWER
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4 \
