@@ -26,9 +26,10 @@ test: ci-function own-tests ci-flow ci-early
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/function
 
-own-tests: test-crc test-primitive test-bist-fault test-bist-compare-negative test-apb test-model test-formal
+own-tests: test-crc test-primitive test-bist-fault test-bist-compare-negative test-apb test-model test-formal \
+           check-topmetal2-selftest
 
-ci-flow: place-ci check-floorplan
+ci-flow: place-ci check-floorplan check-floorplan-selftest
 
 ci-early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/ci/early
@@ -40,7 +41,8 @@ ci-early:
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/dce || status=1; \
-	$(MAKE) -k check-floorplan check-scan check-four-state check-clock check-em check-trunk check-margins || status=1; \
+	$(MAKE) -k check-floorplan check-scan check-four-state check-clock check-em check-trunk check-margins \
+	  check-topmetal2 || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k views-readback views-compare || status=1; \
 	exit $$status

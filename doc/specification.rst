@@ -960,8 +960,11 @@ within 16 mV. The grid is therefore built for each net as follows:
 - TopMetal1 straps 14 um wide, north to south, one VDD and VSS pair 2 um
   apart at each twelfth of the die width (242.2 um), so that a pair
   lies under each tap,
-- TopMetal2 straps 14 um wide, east to west, one pair over each macro row
-  and in each band and channel between the rows,
+- TopMetal2 straps 14 um wide, east to west, one VDD and VSS pair 5 um
+  apart over each macro row and in each band and channel between the rows
+  (the kit's recommended rule TM2.bR asks 5 um beside a TopMetal2 line
+  wider than 5 um over a parallel run of more than 50 um; TopMetal1 has no
+  such rule),
 - Metal5 straps 4 um wide at a 24 um pitch over each macro, crossing its
   Metal4 supply pins and joined to the TopMetal1 straps above,
 - Metal1 rails along the standard-cell rows, joined to the TopMetal1 feed

@@ -13,7 +13,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------ strap geometry
-# Each main strap pair is VDD then VSS, 14 um each with 2 um between, so a
+# Each main TopMetal1 pair is VDD then VSS, 14 um each with 2 um between, so a
 # pair spans exactly the 30 um of a tap. Main TopMetal1 pairs stand at every
 # twelfth of the die width, so a pair lies under each tap at the sixths of
 # the north and south edges. TopMetal2 pairs cross them over every macro row

@@ -18,12 +18,14 @@ endef
 .PHONY: checks checks-selftest check-scan check-scan-selftest check-four-state \
         check-four-state-rtl check-four-state-selftest check-clock check-clock-selftest \
         check-em check-em-selftest check-trunk check-trunk-selftest \
-        check-margins check-margins-selftest
+        check-margins check-margins-selftest check-topmetal2 check-topmetal2-selftest \
+        check-floorplan-selftest
 
-checks: check-scan check-four-state check-clock check-em check-trunk check-margins
+checks: check-scan check-four-state check-clock check-em check-trunk check-margins check-topmetal2
 
 checks-selftest: check-scan-selftest check-four-state-selftest check-clock-selftest \
-                 check-em-selftest check-trunk-selftest check-margins-selftest
+                 check-em-selftest check-trunk-selftest check-margins-selftest check-topmetal2-selftest \
+                 check-floorplan-selftest
 
 # ------------------------------------------------------------ scan shift
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
@@ -147,3 +149,37 @@ check-margins-selftest:
 	$(call expect_failure,$(MARGINS_RUN) $(CHECKS_BUILD)/margins_selftest/no_setup.json,$(CHECKS_BUILD)/margins_selftest/no_setup.log,MARGINS FAIL setup shift: no slow corner figure .*)
 	head -c 300 tests/cases/margins_report.json > $(CHECKS_BUILD)/margins_selftest/cut.json
 	$(call expect_failure,$(MARGINS_RUN) $(CHECKS_BUILD)/margins_selftest/cut.json,$(CHECKS_BUILD)/margins_selftest/cut.log,MARGINS FAIL report .* unreadable: .*)
+
+# ------------------------------------------------------------ TopMetal2 beside wide lines
+# The kit's topmetal2 table with its recommended rule TM2.bR, and the same
+# rule measured with every facing edge judged (scripts/check_topmetal2.py).
+TOPMETAL2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+TOPMETAL2_RUN  = python3 scripts/check_topmetal2.py
+
+check-topmetal2:
+	$(TOPMETAL2_RUN) --gds $(TOPMETAL2_GDS) --top dce --out $(CHECKS_BUILD)/topmetal2
+
+# The good layout is one strap pair 5 um apart, the bad one the same pair
+# 2 um apart (tests/cases/topmetal2_pairs.py); a missing layout fails too.
+check-topmetal2-selftest:
+	rm -rf $(CHECKS_BUILD)/topmetal2_selftest
+	mkdir -p $(CHECKS_BUILD)/topmetal2_selftest
+	python3 tests/cases/topmetal2_pairs.py $(CHECKS_BUILD)/topmetal2_selftest/good.gds 5.0
+	python3 tests/cases/topmetal2_pairs.py $(CHECKS_BUILD)/topmetal2_selftest/close.gds 2.0
+	$(TOPMETAL2_RUN) --gds $(CHECKS_BUILD)/topmetal2_selftest/good.gds --top pairs \
+	  --out $(CHECKS_BUILD)/topmetal2_selftest/good > $(CHECKS_BUILD)/topmetal2_selftest/good.log 2>&1 || \
+	  { cat $(CHECKS_BUILD)/topmetal2_selftest/good.log; echo "SELF-TEST FAIL: the check failed on the good layout"; exit 1; }
+	$(call expect_failure,$(TOPMETAL2_RUN) --gds $(CHECKS_BUILD)/topmetal2_selftest/close.gds --top pairs \
+	  --out $(CHECKS_BUILD)/topmetal2_selftest/close,$(CHECKS_BUILD)/topmetal2_selftest/close.log,.*TM2.bR: [1-9][0-9]* markers at .*)
+	$(call expect_failure,$(TOPMETAL2_RUN) --gds $(CHECKS_BUILD)/topmetal2_selftest/missing.gds --top pairs \
+	  --out $(CHECKS_BUILD)/topmetal2_selftest/missing,$(CHECKS_BUILD)/topmetal2_selftest/missing.log,TOPMETAL2 FAIL layout .* is missing)
+
+# ------------------------------------------------------------ floorplan check
+# The bad database is a copy of the placed one with a TopMetal2 line drawn
+# 2 um beside a wide strap (tests/cases/topmetal2_close_strap.tcl).
+check-floorplan-selftest: $(PLACED_ODB)
+	mkdir -p $(CHECKS_BUILD)/floorplan_selftest
+	CHECK_ODB=$(PLACED_ODB) CLOSE_STRAP_ODB=$(CHECKS_BUILD)/floorplan_selftest/close_strap.odb \
+	  $(CHECKS_ROUTE) tests/cases/topmetal2_close_strap.tcl
+	$(call expect_failure,CHECK_ODB=$(CHECKS_BUILD)/floorplan_selftest/close_strap.odb $(CHECKS_ROUTE) \
+	  scripts/check_floorplan.tcl,$(CHECKS_BUILD)/floorplan_selftest/close_strap.log,FAIL TopMetal2: [1-9][0-9]* pairs of lines .*)

@@ -261,6 +261,55 @@ foreach net [$block getNets] {
   }
 }
 
+# ------------------------------------------------------------ TopMetal2 wide lines
+# The kit's recommended rule TM2.bR: a TopMetal2 line beside one wider than
+# 5 um keeps 5 um of space where the two run in parallel for more than
+# 50 um. The grid's TopMetal2 is drawn as rectangles (straps and taps), so
+# each pair of rectangles on TopMetal2 is measured; rectangles that touch or
+# overlap are one line and are not measured against each other.
+set top2_boxes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      lappend top2_boxes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {[llength $top2_boxes] == 0} {
+  fail "no TopMetal2 special wiring to measure"
+}
+set wide_limit  [expr {round(5.0 * $dbu)}]
+set space_limit [expr {round(5.0 * $dbu)}]
+set run_limit   [expr {round(50.0 * $dbu)}]
+set close_pairs 0
+set count [llength $top2_boxes]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $top2_boxes $i] net_a ax0 ay0 ax1 ay1
+  set wide_a [expr {min($ax1 - $ax0, $ay1 - $ay0) > $wide_limit}]
+  for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+    lassign [lindex $top2_boxes $j] net_b bx0 by0 bx1 by1
+    if {!$wide_a && min($bx1 - $bx0, $by1 - $by0) <= $wide_limit} continue
+    set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set close 0
+    if {$run_x > $run_limit && $gap_y > 0 && $gap_y < $space_limit} { set close 1; set gap $gap_y; set run $run_x }
+    if {$run_y > $run_limit && $gap_x > 0 && $gap_x < $space_limit} { set close 1; set gap $gap_x; set run $run_y }
+    if {$close} {
+      incr close_pairs
+      if {$close_pairs <= 5} {
+        puts "  TopMetal2 $net_a at y [format %.2f [um $ay0]] and $net_b at y [format %.2f [um $by0]]:\
+          [format %.2f [um $gap]] um apart over [format %.1f [um $run]] um"
+      }
+    }
+  }
+}
+if {$close_pairs > 0} {
+  fail "TopMetal2: $close_pairs pairs of lines closer than 5 um beside a line wider than 5 um over more than 50 um (TM2.bR)"
+}
+
 # ------------------------------------------------------------ routing settings
 set settings [open $config_file]
 set text [read $settings]
