@@ -96,6 +96,9 @@ def own_deck(gds, top, out):
     text = (out / "wide_space.log").read_text(errors="replace")
     if status != 0 or "topmetal2_wide_space completed" not in text:
         fail(f"the wide-line deck stopped (exit {status}); see {out}/wide_space.log")
+    polygons = re.search(r"^TopMetal2 polygons (\d+)$", text, re.M)
+    if polygons is None or int(polygons.group(1)) == 0:
+        fail(f"the wide-line deck read no TopMetal2 polygon; see {out}/wide_space.log")
     rules, found = read_report(report)
     if rules != ["TM2.bR"]:
         fail(f"report {report} declares {' '.join(rules) or 'no rule'}, expected TM2.bR")

@@ -25,6 +25,7 @@ min_space   = 5.0
 min_run     = 50.0
 
 lines = input(134, 0) - input(27, 0)
+puts "TopMetal2 polygons #{lines.merged.count}"
 # Parts of a line wider than wide_width: a line of exactly that width
 # vanishes when shrunk by half of it on each side.
 wide  = lines.sized(-wide_width / 2).sized(wide_width / 2)

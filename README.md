@@ -51,7 +51,7 @@ derives the closure margins from this spread (0.05 ns of hold at fast,
 0.02 ns of setup at slow); `make check-margins` holds a build to them, and
 signoff-12 itself does not meet the hold margin (+0.037 ns).
 
-Work toward release 1.1 on the main branch (its latest build, signoff-16,
+Work toward release 1.1 on the main branch (its latest build, signoff-17,
 below, passes the sign-off command and fails two own checks):
 
 - Repeatability. A repeat of signoff-12's flow from its own databases on
@@ -101,37 +101,32 @@ below, passes the sign-off command and fails two own checks):
   tests/formal/README.rst). The sign-off command does not read these
   proofs and still lists the three as survivors.
 
-signoff-16, the latest build (`make signoff NUM_CORES=12 JOBS=12` in a
-clean clone from an empty build folder: the flow of `4d3ebd6` through the
-detailed route, its ECO from `ffe3cac`; runs/signoff-16.rst), routed clean:
-no routing violation, short or open, no DRC marker (590 rules), LVS clean,
-no antenna net, in every ECO round 0 markers after the route. Its sign-off
-run failed only on six pending rows of signoff-15 that covered nothing any
-more; with those rows removed and this build's figures in
-`runs/signoff.csv`, `signoff run signoff/dce.toml` from the main checkout
-on the same build gave **SIGNOFF PASS** (30 passed, the locked limits
-compared; frozen, rebuilt, levels and faults not applicable). Setup is +0.106 ns at slow and hold +0.076 ns
-at fast in every mode, within the margins of specification section 13.6
-(`make check-margins` passes); power 261.3 mW, static IR drop 1.226% (an
-estimate). Its misses, each with its row in `signoff/pending`:
+signoff-17, the latest build (`make signoff NUM_CORES=12 JOBS=12` in a
+clean clone of `710d341` from an empty build folder, in one make call;
+runs/signoff-17.rst), draws the TopMetal2 supply pairs 5 um apart (see
+"Known issues") and routed clean: no routing violation, short or open, no
+DRC marker (590 rules), LVS clean, no antenna net, every ECO round at 0
+markers after its route. Its sign-off run, with the locked limits
+compared, gave **SIGNOFF PASS** (29 passed; frozen, rebuilt, levels and
+faults not applicable, and record written to `runs/signoff.csv` rather
+than compared). Setup is +0.108 ns at slow, hold +0.095 ns at fast in func
+and bist and +0.074 ns in shift, within the margins of specification
+section 13.6 (`make check-margins` passes); power 261.3 mW, static IR drop
+1.231% (an estimate). `make check-topmetal2` found no TopMetal2 marker on
+its GDS. Its misses, each with its row in `signoff/pending`:
 
 - Own checks: clock skew (`make check-clock`, row `clock_skew`) clk
-  0.897 / 0.622 / 0.468 ns at slow / typical / fast against 0.6 ns, pclk
-  0.627 ns at slow; clock insertion (row `clock_insertion`) 3.026 ns at
+  0.974 / 0.624 / 0.482 ns at slow / typical / fast against 0.6 ns, pclk
+  0.630 ns at slow; clock insertion (row `clock_insertion`) 3.022 ns at
   slow against 3.0 ns. `make signoff` therefore still ends with an error,
   from `make check-clock`, after the sign-off command has run.
 
 The floorplan, scan shift, four-state, EM, trunk width and margins checks
 passed on it, and so did the hand-off views with their IR and EM reports,
-the views' read-back and views-compare. The routing faults of signoff-15
-(shorts over stripe bank 0 slice 0 on peer_data port nets) came from the
-ECO's hold delay on the port nets, which are now held; the faults reported
-for two builds of `4d3ebd6` on other machines lie in the same spot, on
-peer_data[67] among others (their logs were not read here). That is one
-build's result: another build may part from this one (signoff-15, at 11
-threads, parted from it at the placement), and port nets whose cells the
-ECO's electrical fixes or antenna repair change are still routed again
-(four in this build, none with a marker).
+the views' read-back and views-compare. The ECO holds the signal port nets
+through its repairs (no new cell stood on a port net in any round). That
+is one build's result: no second build of this commit was made, and
+signoff-15, at 11 threads, parted from signoff-16 at the placement.
 
 A probe with a stricter copy of the kit's antenna deck (a diode counted
 only once the net reaches it) on signoff-14's GDS found 10 gates over the
@@ -157,13 +152,35 @@ leaves them out of a design of this size); dynamic IR drop; timing models of
 the bist and shift modes; any silicon measurement. Earlier fixes and
 findings are in runs/history.rst and the run records.
 
+## Known issues
+
+- `dce:drc:rule/TM2.bR`, the kit's recommended rule that a TopMetal2 line
+  beside one wider than 5 um keeps 5 um of space where the two run in
+  parallel for more than 50 um. Release 1.0 (signoff-12) and signoff-16
+  draw each TopMetal2 supply pair as two 14 um straps 2 um apart across
+  the whole core width (flow/pdn.tcl at `a7afb76` and `da9096a`, read
+  here), which breaks the rule once for each pair: a run of `da9096a`
+  from a clean checkout on another machine reported 13 markers at x
+  1453.31 um, the middle of the pairs' run, and y 47.00, 143.64, 275.94 um
+  and ten more. The sign-off command's DRC passed both layouts, and the
+  kit's deck run with only its topmetal2 table reported no TM2.bR marker
+  on a test pair of that shape. These two layouts were not checked again
+  here (their builds are not on this machine). The grid now sets the
+  pairs 5 um apart (flow/pdn.tcl, specification section 11.2);
+  `make check-floorplan` (in `make test`) measures every TopMetal2
+  rectangle of the placed database against the rule, and
+  `make check-topmetal2` (in `make signoff`) runs the kit's topmetal2
+  table and scripts/topmetal2_wide_space.drc, which judges every facing
+  edge, on the final GDS. On signoff-17, built with the new grid, both
+  found no marker (runs/signoff-17.rst).
+
 ## Targets and results
 
 Figures come from signoff-12, the release build. The limits are the
 requirements' and those of `signoff/dce.limits.toml`; runs are listed in
 `runs/runs.csv`. `runs/signoff.csv` holds the figures that the sign-off
-command recorded for signoff-16, the latest build (written by its
-`--record` run, runs/signoff-16.rst); release 1.0's record is the one in
+command recorded for signoff-17, the latest build (written by its
+`--record` run, runs/signoff-17.rst); release 1.0's record is the one in
 commit `2475b02`.
 
 | Target | Limit | Measured | Run |
@@ -198,7 +215,7 @@ commit `2475b02`.
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stage by stage, each restarting from the stage that changed; `make eco` makes the last repairs on the routed database on extracted parasitics |
 | `make views` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/dce.toml --record`, the own checks and the hand-off views |
-| `make check-scan check-four-state check-clock check-em check-trunk check-margins` | the own checks on the final database; `check-margins` holds sign-off's worst hold and setup to the margins of specification section 13.6 |
+| `make check-scan check-four-state check-clock check-em check-trunk check-margins check-topmetal2` | the own checks on the final database; `check-margins` holds sign-off's worst hold and setup to the margins of specification section 13.6; `check-topmetal2` runs the kit's topmetal2 table and scripts/topmetal2_wide_space.drc (rule TM2.bR) on the final GDS |
 | `make views-readback views-compare` | the hand-off views read back, and timed in OpenSTA against the sign-off run within 10 ps a corner |
 
 The tools needed are those installed on the build machine: the `signoff`
