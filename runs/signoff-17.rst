@@ -108,6 +108,11 @@ gatesim, crossings, grid,
 electrical, sdc, clocks
 =============================  ===============================================
 
+From the main checkout at ``5f246a1`` (this build's runs/signoff.csv
+committed), ``signoff run signoff/dce.toml -j 12`` on the same build
+(19:15-19:40) ended with **SIGNOFF PASS**: 30 passed, lock and record among
+them; not applicable: frozen, rebuilt, levels and faults.
+
 Setup and hold meet the margins of specification section 13.6 (+0.02 and
 +0.05 ns): ``make check-margins`` passed. Cells: 32,683 logic cells,
 41,110 at synthesis, 60,701 placed; cell area 1,172,502 um2; wire length
@@ -127,7 +132,8 @@ topmetal2 (``138beeb``)    TOPMETAL2 PASS on the final GDS: the kit's
                            topmetal2 table (TM2.a, TM2.b, TM2.bR) and
                            the wide-line deck, 0 markers each; 36
                            TopMetal2 polygons (13 pairs and 10 taps);
-                           9 min 37 s
+                           run twice, at ``138beeb`` (9 min 37 s) and
+                           at ``5f246a1``, with the same result
 scan                       SCAN SHIFT PASS
 four-state                 FOUR STATE PASS (280 samples)
 clock                      fail: clk 0.974 / 0.624 / 0.482 ns, pclk

@@ -109,7 +109,9 @@ DRC marker (590 rules), LVS clean, no antenna net, every ECO round at 0
 markers after its route. Its sign-off run, with the locked limits
 compared, gave **SIGNOFF PASS** (29 passed; frozen, rebuilt, levels and
 faults not applicable, and record written to `runs/signoff.csv` rather
-than compared). Setup is +0.108 ns at slow, hold +0.095 ns at fast in func
+than compared); from the main checkout at `5f246a1`, with that record
+committed, the command on the same build gave **SIGNOFF PASS** with 30
+passed, lock and record among them. Setup is +0.108 ns at slow, hold +0.095 ns at fast in func
 and bist and +0.074 ns in shift, within the margins of specification
 section 13.6 (`make check-margins` passes); power 261.3 mW, static IR drop
 1.231% (an estimate). `make check-topmetal2` found no TopMetal2 marker on
