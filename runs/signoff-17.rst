@@ -4,8 +4,8 @@ signoff-17: TopMetal2 pairs 5 um apart (TM2.bR)
 ``make signoff NUM_CORES=12 JOBS=12`` in a clean clone of ``710d341`` with an
 empty build folder, on this machine, 29 December, 14:34 to 19:06 UTC, in one
 make call: synthesis to the GDS, ``signoff run signoff/dce.toml -j 12
---record`` (with the locked limits beside the clone, so that the lock was
-compared), the own checks of that commit and the hand-off views. The later
+--record`` (with the locked limits
+beside the clone, so that the lock was compared), the own checks of that commit and the hand-off views. The later
 commits ``138beeb`` and the one that adds this record add the TopMetal2
 checks and change a comment of flow/pdn.tcl; the own checks that they add
 were run from the main checkout on this build's databases (section "Own
@@ -14,8 +14,9 @@ checks").
 The fault
 ---------
 
-A run of ``da9096a`` (signoff-16's flow) from a clean checkout on another
-machine, with the kit's recommended rules on, reported
+A run of ``da9096a`` (signoff-16's flow) from a clean checkout, made
+outside this project's runs and reported to it, with the kit's recommended
+rules on, reported
 ``dce:drc:rule/TM2.bR``: 13 markers of "min. space beside a line wider than
 5.0 um, over a run of more than 50.0 um, is 5.0 um", at x 1453.31 um and y
 47.00, 143.64, 275.94 um and ten more. The grid drew each of its 13
@@ -164,7 +165,7 @@ the strict antenna deck on this GDS,
 dynamic IR drop, the extra DRC decks of the sign-off command, and
 ``signoff run --release``. Release 1.0's and signoff-16's layouts were not
 checked again here (their builds are not on this machine); their TM2.bR
-markers are taken from the other machine's report and from reading their
+markers are taken from that report and from reading their
 flow/pdn.tcl. The port nets that the ECO's electrical fixes or antenna
 repair changed were not listed for this build. No second build of this
 commit was made.

@@ -162,9 +162,9 @@ findings are in runs/history.rst and the run records.
   draw each TopMetal2 supply pair as two 14 um straps 2 um apart across
   the whole core width (flow/pdn.tcl at `a7afb76` and `da9096a`, read
   here), which breaks the rule once for each pair: a run of `da9096a`
-  from a clean checkout on another machine reported 13 markers at x
-  1453.31 um, the middle of the pairs' run, and y 47.00, 143.64, 275.94 um
-  and ten more. The sign-off command's DRC passed both layouts, and the
+  from a clean checkout, made outside this project's runs, reported
+  13 markers at x 1453.31 um, the middle of the pairs' run, and y 47.00,
+  143.64, 275.94 um and ten more. The sign-off command's DRC passed both layouts, and the
   kit's deck run with only its topmetal2 table reported no TM2.bR marker
   on a test pair of that shape. These two layouts were not checked again
   here (their builds are not on this machine). The grid now sets the
