@@ -14,7 +14,7 @@ BACKEND_FINAL_ODB  := $(FLOW_RESULTS)/6_final.odb
 BACKEND_FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
 HANDOFF            := build/handoff
 
-BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_test_clock.tcl \
+BACKEND_CTS_HOOKS    := $(FLOW_OUT)/settings-clock-tree flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl flow/cts_trim.tcl flow/cts_test_clock.tcl \
                         flow/clock_tiles.tcl flow/cts_top_tree.tcl flow/cts_tile_balance.tcl flow/shift_hold.tcl constraints/shift.sdc
 BACKEND_GRT_HOOKS    := $(FLOW_OUT)/settings-global-route flow/route_layers.tcl flow/route_global.tcl flow/route_repair.tcl \
                         flow/cts_balance.tcl flow/cts_tile_balance.tcl

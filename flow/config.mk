@@ -97,6 +97,9 @@ export CTS_PIN_TRUNK   ?= 0
 # 1 leaves the pclk tree out of the spread-leaf cut (flow/cts_repair.tcl)
 export CTS_SPREAD_SKIP_PCLK ?= 0
 export CTS_LEAF_CENTRE ?= 0
+# 1 takes the tree builder's surplus delay out of late branches after the
+# root moves and leaf cuts, ahead of the leaf balance (flow/cts_trim.tcl)
+export CTS_DELAY_TRIM ?= 1
 # 1 builds the H-tree to one tap per tile with gates copied per tile
 # (flow/cts_top_tree.tcl, flow/cts_tile_balance.tcl)
 export CTS_TILE_TREE ?= 0

@@ -401,12 +401,16 @@ global_connect
 utl::info FLW 948 "$spread_nets spread leaf nets cut, $spread_buffers leaf buffers added ($spread_below below the leaf, where its parent had no room under the fanout limit), $spread_moved moved to their registers"
 utl::info FLW 991 "$spread_mixed leaf buffers added below tree nets that drive buffers and far registers"
 
-# ------------------------------------------------------------ leaf balance
+# ------------------------------------------------------------ delay trim and leaf balance
 source [file join [file dirname [info script]] cts_balance.tcl]
 if {$::env(CTS_TILE_TREE)} {
   source [file join [file dirname [info script]] cts_tile_balance.tcl]
   tile_balance::run
 } else {
+  if {$::env(CTS_DELAY_TRIM)} {
+    source [file join [file dirname [info script]] cts_trim.tcl]
+    clock_trim::run clk
+  }
   foreach clock_name {clk pclk} {
     clock_balance::run $clock_name
   }
