@@ -1197,10 +1197,16 @@ record). The release flow still builds
 the tree with the tree builder from the north clock pin: repeaters stand
 about 500 um apart, leaf clusters hold at most 8 sinks and 60 um, and each
 gated group has its own subtree below its gate. After that tree is built,
-the SRAM clock pins are joined one buffer level ahead of their capture
-flops, loads beyond the fanout limit are split behind new buffers, and leaf
-buffers at either end of the spread are moved to other taps of their own
-tree where timing shows the spread narrows. Clock nets route on Metal4 to
+loads beyond the fanout limit are split behind new buffers, and late
+subtrees skip the builder's delay buffers: the builder pads every branch to
+its slowest branch before the flow moves each gate's first buffer beside
+the gate, which makes the large gated groups, and so that target, faster.
+A subtree whose registers all lie after the median arrival plus 0.15 ns,
+and would stay no earlier than the median less 0.2 ns, takes its clock from
+the net above its driver, within the fanout limit (flow/cts_trim.tcl).
+Leaf buffers at either end of the spread are then moved to other taps of
+their own tree where timing shows the spread narrows, and the SRAM clock
+pins are joined one buffer level ahead of their capture flops. Clock nets route on Metal4 to
 TopMetal1 at twice minimum width above the leaf buffers in both trees.
 
 13 Timing budgets

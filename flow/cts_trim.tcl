@@ -7,22 +7,26 @@
 # of the tree as it builds it. cts_repair.tcl then moves the first buffer of
 # each gate's tree beside the gate and cuts spread leaves, which makes the
 # large gated groups, the branches that set that latency, faster. The
-# padding of the other branches stays, so they come late: the latest
-# registers are those behind the most delay buffers, and the insertion
+# padding of the other branches stays, so they come late, and the insertion
 # delay follows the builder's first estimate rather than the finished tree.
 #
-# Each round times the tree and takes out, at once, delay buffers whose
-# registers all lie late enough that they stay inside the window after the
-# buffer's delay is removed: the latest register below the buffer after the
-# median plus late_margin, and the earliest no earlier than the median less
-# early_margin after the removal. The window is fixed from the first
-# round's median. Where two chosen buffers lie on one path, only the lower
-# one is taken in that round. A removed buffer's loads join the net that
-# drove it, within the Liberty fanout limit; the buffer and its net are
-# deleted. A round whose result has a later latest register or an earlier
-# earliest register than the window allows is undone, and the trim stops
-# there. Needs propagated clocks and estimated parasitics; sourced by
-# cts_repair.tcl ahead of the leaf balance.
+# Each round times the tree and lifts late subtrees one buffer: the clock
+# input of a buffer or clock gate moves from its driver's output to the net
+# that feeds that driver, so the subtree skips the driver's delay. A cell
+# qualifies when its latest register lies after the median plus
+# late_margin and its earliest stays no earlier than the median less
+# early_margin once the driver's delay is gone; the window is fixed from
+# the first round's median. The driver must be a buffer and the net above
+# must be driven by a buffer too (a clock gate is too weak to drive more
+# of its tree), that driver must stand no more than reach um further from
+# the cell than the old one, and the net above must stay within the
+# Liberty fanout limit. Cells with the most registers go first, and nothing
+# on one path to the root moves twice in a round. A round that makes the
+# latest register later is undone and its moves are tried one at a time,
+# each kept only if the latest register is no later and the earliest stays
+# in the window. Drivers left without loads are deleted with their nets.
+# Needs propagated clocks and estimated parasitics; sourced by
+# cts_repair.tcl ahead of the leaf balance, for clk.
 
 namespace eval clock_trim {
   variable late_margin 0.15
