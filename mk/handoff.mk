@@ -7,7 +7,7 @@
 # of the run that made it are given on the command line for a new build:
 #   make views HANDOFF_SIGNOFF=build/signoff/dce HANDOFF_RUN=signoff-08
 HANDOFF_SIGNOFF ?= build/signoff/dce
-HANDOFF_RUN     ?= signoff-17
+HANDOFF_RUN     ?= signoff-18
 HANDOFF_RESULTS ?= $(CHECKS_RESULTS)
 HANDOFF_SELF    := build/checks/handoff_selftest
 HANDOFF_ROUTE   := openroad -no_init -exit -threads 2

@@ -97,3 +97,4 @@ backend-27-tile-v9,fb8d8b9,tile tree v9 on a placement of b528605 (trial; global
 signoff-15,fbee814,make signoff from an empty build with its ECO from 423f418 (three make calls; SIGNOFF FAIL: routing/DRC/LVS shorts over stripe bank 0 slice 0 on peer_data port nets; hold +0.108 ns and setup +0.042 ns meet the margins; check-clock clk 1.103 ns and insertion 3.090 ns at slow),0.042,0.000,0.108,,3,1179411,61213
 signoff-16,ffe3cac,make signoff from an empty build (flow of 4d3ebd6 through the detailed route; routing/DRC/LVS clean; SIGNOFF FAIL only on six stale pending rows, SIGNOFF PASS from the main checkout at 88574b5 with its own rows and record; hold +0.076 ns and setup +0.106 ns meet the margins; check-clock clk 0.897 ns and insertion 3.026 ns at slow),0.106,0.000,0.076,,0,1173507,60762
 signoff-17,710d341,make signoff from an empty build in one make call (TopMetal2 pairs 5 um apart for TM2.bR; routing/DRC/LVS clean; SIGNOFF PASS with the lock compared; check-topmetal2 0 markers; hold +0.074 ns (shift) and setup +0.108 ns meet the margins; check-clock clk 0.974 ns and insertion 3.022 ns at slow),0.108,0.000,0.074,,0,1172502,60701
+signoff-18,c306d9e,make signoff from an empty build in one make call (tree stage delay trim flow/cts_trim.tcl; routing/DRC/LVS clean; SIGNOFF PASS with the lock compared; check-clock insertion 2.804 ns at slow (3.0 ns limit) and clk skew 0.890 ns at slow; hold +0.119 ns (shift) and setup +0.102 ns meet the margins),0.102,0.000,0.119,,0,1166356,60363

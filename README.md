@@ -51,8 +51,8 @@ derives the closure margins from this spread (0.05 ns of hold at fast,
 0.02 ns of setup at slow); `make check-margins` holds a build to them, and
 signoff-12 itself does not meet the hold margin (+0.037 ns).
 
-Work toward release 1.1 on the main branch (its latest build, signoff-17,
-below, passes the sign-off command and fails two own checks):
+Work toward release 1.1 on the main branch (its latest build, signoff-18,
+below, passes the sign-off command and fails one own check):
 
 - Repeatability. A repeat of signoff-12's flow from its own databases on
   this machine matched it in content through the unrepaired global route
@@ -76,6 +76,13 @@ below, passes the sign-off command and fails two own checks):
   repair ends at -0.069 ns of setup, against -0.012 ns for the tree
   builder's tree in signoff-14. It has not been routed in detail or signed
   off. The design review's section 4 lists its open findings.
+- Clock insertion. The tree builder pads every branch to its slowest
+  branch before the flow moves each gate's first buffer beside the gate,
+  which makes the large gated groups that set that target faster; the other
+  branches stayed late. The tree stage now lifts each late subtree past one
+  of the builder's delay buffers at a time (flow/cts_trim.tcl,
+  specification section 12.3), and the latest register of signoff-18 comes
+  at 2.804 ns at slow (runs/signoff-18.rst).
 - RTL. Six defects at mode, reset and register edges are repaired (the BIST
   drain, a source sector dropped in the drain, a CTRL write in the cycle in
   which DONE clears CLONE, BUSY and the idle-only writes under host
@@ -101,34 +108,36 @@ below, passes the sign-off command and fails two own checks):
   tests/formal/README.rst). The sign-off command does not read these
   proofs and still lists the three as survivors.
 
-signoff-17, the latest build (`make signoff NUM_CORES=12 JOBS=12` in a
-clean clone of `710d341` from an empty build folder, in one make call;
-runs/signoff-17.rst), draws the TopMetal2 supply pairs 5 um apart (see
-"Known issues") and routed clean: no routing violation, short or open, no
-DRC marker (590 rules), LVS clean, no antenna net, every ECO round at 0
-markers after its route. Its sign-off run, with the locked limits
-compared, gave **SIGNOFF PASS** (29 passed; frozen, rebuilt, levels and
-faults not applicable, and record written to `runs/signoff.csv` rather
-than compared); from the main checkout at `5f246a1`, with that record
-committed, the command on the same build gave **SIGNOFF PASS** with 30
-passed, lock and record among them. Setup is +0.108 ns at slow, hold +0.095 ns at fast in func
-and bist and +0.074 ns in shift, within the margins of specification
-section 13.6 (`make check-margins` passes); power 261.3 mW, static IR drop
-1.231% (an estimate). `make check-topmetal2` found no TopMetal2 marker on
-its GDS. Its misses, each with its row in `signoff/pending`:
+signoff-18, the latest build (`make signoff NUM_CORES=12 JOBS=12` in a
+clean clone whose tree equals `c306d9e`, from an empty build folder, in one
+make call; runs/signoff-18.rst), routed clean: no routing violation, short
+or open, no DRC marker (590 rules), LVS clean, no antenna net, every ECO
+round at 0 markers after its route. Its sign-off run, with the locked
+limits compared, gave **SIGNOFF PASS** (29 passed; frozen, rebuilt, levels
+and faults not applicable, and record written to `runs/signoff.csv` rather
+than compared); from the main checkout, with that record in place, the
+command on the same build gave **SIGNOFF PASS** with 30 passed, lock and
+record among them. Setup is +0.102 ns at slow, hold +0.139 ns at fast in func
+and bist and +0.119 ns in shift, within the margins of specification
+section 13.6 (`make check-margins` passes); power 261.2 mW, static IR drop
+1.231% (an estimate). The clock insertion delay is 2.804 ns at slow against
+the 3.0 ns limit, 0.196 ns to spare in this one build (the figure moved by
+up to 0.1 ns between the builds signoff-14 to signoff-17). Its miss, with
+its row in `signoff/pending`:
 
-- Own checks: clock skew (`make check-clock`, row `clock_skew`) clk
-  0.974 / 0.624 / 0.482 ns at slow / typical / fast against 0.6 ns, pclk
-  0.630 ns at slow; clock insertion (row `clock_insertion`) 3.022 ns at
-  slow against 3.0 ns. `make signoff` therefore still ends with an error,
-  from `make check-clock`, after the sign-off command has run.
+- Own check: clock skew (`make check-clock`, row `clock_skew`) clk
+  0.890 / 0.688 / 0.567 ns at slow / typical / fast against 0.6 ns, pclk
+  0.628 ns at slow, each within release 1.0's figures. `make signoff`
+  therefore still ends with an error, from `make check-clock`, after the
+  sign-off command has run.
 
 The floorplan, scan shift, four-state, EM, trunk width and margins checks
 passed on it, and so did the hand-off views with their IR and EM reports,
-the views' read-back and views-compare. The ECO holds the signal port nets
-through its repairs (no new cell stood on a port net in any round). That
-is one build's result: no second build of this commit was made, and
-signoff-15, at 11 threads, parted from signoff-16 at the placement.
+the views' read-back and views-compare, and `make check-topmetal2` found no
+marker on its GDS. The ECO holds the signal port nets through its repairs
+(no new cell stood on a port net in any round). That is one build's
+result: no second build of this commit was made, and signoff-15, at 11
+threads, parted from signoff-16 at the placement.
 
 A probe with a stricter copy of the kit's antenna deck (a diode counted
 only once the net reaches it) on signoff-14's GDS found 10 gates over the
@@ -173,16 +182,16 @@ findings are in runs/history.rst and the run records.
   rectangle of the placed database against the rule, and
   `make check-topmetal2` (in `make signoff`) runs the kit's topmetal2
   table and scripts/topmetal2_wide_space.drc, which judges every facing
-  edge, on the final GDS. On signoff-17, built with the new grid, both
-  found no marker (runs/signoff-17.rst).
+  edge, on the final GDS. On signoff-17 and signoff-18, built with the new grid, both decks
+  found no marker (runs/signoff-17.rst, runs/signoff-18.rst).
 
 ## Targets and results
 
 Figures come from signoff-12, the release build. The limits are the
 requirements' and those of `signoff/dce.limits.toml`; runs are listed in
 `runs/runs.csv`. `runs/signoff.csv` holds the figures that the sign-off
-command recorded for signoff-17, the latest build (written by its
-`--record` run, runs/signoff-17.rst); release 1.0's record is the one in
+command recorded for signoff-18, the latest build (written by its
+`--record` run, runs/signoff-18.rst); release 1.0's record is the one in
 commit `2475b02`.
 
 | Target | Limit | Measured | Run |
