@@ -205,10 +205,16 @@ The views' IR and EM reports of this make call name the run signoff-17,
 the default of mk/handoff.mk at that commit; the default now names
 signoff-18.
 
-From the main checkout at the commit that adds this record (this build's
-runs/signoff.csv in place), ``signoff run signoff/dce.toml -j 8`` on the
-same build (02:26 to 02:43) ended with **SIGNOFF PASS**: 30 passed, lock
-and record among them; not applicable: frozen, rebuilt, levels and faults.
+From the main checkout, ``signoff run signoff/dce.toml`` on the same build
+ended with **SIGNOFF PASS** twice: 30 passed, lock and record among them;
+not applicable: frozen, rebuilt, levels and faults. The first run (-j 8,
+02:26 to 02:43) had this build's runs/signoff.csv in place but began before
+signoff/pending was brought to this build; the second (-j 6, 02:44 to
+03:11) ran at ``887266d``, the commit that adds this record, with nothing
+uncommitted but the build link.
+
+CI (.ci/run in a fresh clone, empty HOME) passed at ``636e42a`` (20 min)
+and at ``887266d`` (17 min), rc 0 both times.
 
 The layout picture is runs/signoff-18.png (flow/finish_image.py with the
 arguments of ``make layout-final``, on this build's GDS).
